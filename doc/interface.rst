@@ -534,7 +534,10 @@ and 40 core clocks after the release of a capture reset.
 to 0. The tuner selection is taken when a capture starts, so a write to
 ``CAP_CTRL`` during a capture applies to the next one. A stop between the
 trigger and the start cancels the trigger and leaves the capture armed.
-The armed bit clears when the capture starts. A capture that stops with
+The armed bit clears when the capture starts. In the clock in which a
+capture starts, a stop still cancels the trigger, and a ``CAP_CTRL`` write
+is taken after the start, so its tuners and arm bit apply to the next
+capture. A capture that stops with
 an odd number of samples in its FIFO writes the last one as a half burst
 with the upper four words masked.
 

@@ -126,6 +126,10 @@ module sdram_capture #(
     wire       read_window  = offset == 8'h06 || offset[7];
     wire       stop_command = bus_write && offset == 8'h01 && bus_wdata[1];
 
+    // A stop in the start clock cancels the trigger instead, and a CAP_CTRL
+    // write in that clock is taken after the start, so neither is lost.
+    wire       capture_start = frame_start && triggered && ready && !stop_command;
+
     assign capture_running = running;
     assign capture_done    = full | stopped;
 
@@ -175,6 +179,8 @@ module sdram_capture #(
             fetch_advance <= 1'b0;
             read_busy     <= 1'b0;
         end else begin
+            if (capture_start)
+                armed <= 1'b0;
             if (bus_write && offset == 8'h00) begin
                 first_tuner  <= bus_wdata[2:0];
                 second_tuner <= bus_wdata[6:4];
@@ -197,10 +203,8 @@ module sdram_capture #(
                 if (fetch_advance)
                     read_address <= read_address + 24'd2;
             end
-            if (frame_start && triggered && ready) begin
+            if (capture_start)
                 triggered <= 1'b0;
-                armed     <= 1'b0;
-            end
         end
     end
 
@@ -258,7 +262,7 @@ module sdram_capture #(
         end else begin
             if (fifo_push)
                 streaming <= 1'b1;
-            if (frame_start && triggered && ready) begin
+            if (capture_start) begin
                 running     <= 1'b1;
                 full        <= 1'b0;
                 stopped     <= 1'b0;
@@ -471,7 +475,7 @@ module sdram_capture #(
                 refresh_count <= refresh_count - 11'd1;
             end
 
-            if (frame_start && triggered && ready) begin
+            if (capture_start) begin
                 fifo_read     <= 9'd0;
                 words_written <= 25'd0;
             end
