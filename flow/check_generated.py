@@ -55,9 +55,9 @@ def main():
 
 # The case generator writes a whole tree, so it writes into a scratch folder
 # that is compared with tests/cases file by file. The crossing designs
-# there are written by hand.
+# and the hold violation case there are written by hand.
 CASES = "tests/cases"
-HAND_WRITTEN = ("crossing/",)
+HAND_WRITTEN = ("crossing/", "hold_violation/")
 
 
 def check_cases():

@@ -136,7 +136,8 @@ UNIT_TESTS = [
 def checks_for(row, build, main_build):
     if row["file"].endswith(".lpf"):
         netlist = os.path.join(main_build, "synth", "butwal_chan.json")
-        return [[sys.executable, "flow/check_generated.py"],
+        return [[sys.executable, "flow/check_clocks.py"],
+                [sys.executable, "flow/check_generated.py"],
                 ["sh", "flow/pack.sh", netlist, f"{build}/pack"]]
 
     # the unit's own testbench first, the top-level testbench after it

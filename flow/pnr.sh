@@ -8,6 +8,7 @@ json=$1
 seed=$2
 out=$3
 mkdir -p "$out"
+rm -f "$out/butwal_chan.bit" "$out/pnr_status.txt"
 
 # place and route
 status=0
@@ -35,8 +36,9 @@ if [ -f "$out/butwal_chan.config" ]; then
     python3 flow/check_crossings.py --bitstream "$out" > "$out/dsp_bitstream.txt" 2>&1 || status=1
 fi
 
-# bitstream
+# bitstream, and the status that the release summary requires to be 0
 if [ "$status" -eq 0 ]; then
-    ecppack --compress "$out/butwal_chan.config" "$out/butwal_chan.bit"
+    ecppack --compress "$out/butwal_chan.config" "$out/butwal_chan.bit" || status=$?
 fi
+echo "$status" > "$out/pnr_status.txt"
 exit "$status"

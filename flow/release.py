@@ -49,12 +49,14 @@ def main():
 
     # a seed past the limit is stopped and reported as not routed
     finished = {}
+    statuses = {}
     while len(finished) < len(runs):
         for seed, process in runs.items():
             if seed in finished:
                 continue
             if process.poll() is not None:
                 finished[seed] = (time.time() - start) / 60
+                statuses[seed] = process.returncode
             elif time.time() - start > args.limit_minutes * 60:
                 os.killpg(process.pid, signal.SIGTERM)
                 process.wait()
@@ -63,16 +65,18 @@ def main():
                     handle.write(f"stopped after {args.limit_minutes:.0f} minutes, "
                                  f"last router line: {last_router_line(folder)}\n")
                 finished[seed] = (time.time() - start) / 60
+                statuses[seed] = "time limit"
         time.sleep(5)
     minutes = (time.time() - start) / 60
     for seed in args.seeds:
-        print(f"release: seed {seed} ended after {finished[seed]:.1f} minutes")
+        print(f"release: seed {seed} ended after {finished[seed]:.1f} minutes, make pnr status {statuses[seed]}")
 
+    # a seed is clean only when make pnr and its summary both pass
     clean = []
     for seed in args.seeds:
         folder = os.path.join(args.build, "pnr", f"seed{seed}")
         result = subprocess.run([sys.executable, "flow/summarize_pnr.py", folder])
-        if result.returncode == 0:
+        if result.returncode == 0 and statuses[seed] == 0:
             clean.append(seed)
     print(f"release: {len(args.seeds)} seeds in {minutes:.1f} minutes, clean: {' '.join(clean) or 'none'}")
 

@@ -20,6 +20,8 @@ def checks(build):
         ("model",       [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"]),
         ("coefficients", [sys.executable, "flow/check_generated.py"]),
         ("pins",        [sys.executable, "flow/check_pin_lock.py", "--build", f"{build}/pin_lock"]),
+        ("clocks",      [sys.executable, "flow/check_clocks.py", "--selftest"]),
+        ("summary",     [sys.executable, "flow/summarize_pnr.py", "--selftest", f"{build}/summary_selftest"]),
         ("unit",        ["sh", "flow/unit_tests.sh", f"{build}/unit"]),
         ("testbench",   ["sh", "tests/run_tb.sh", "--ci", "--build", f"{build}/tb"]),
         ("fourstate",   ["sh", "tests/run_tb.sh", "--icarus", "--build", f"{build}/tb-icarus"]),

@@ -5,7 +5,11 @@
 import json
 import os
 import re
+import subprocess
 import sys
+import tempfile
+
+import check_clocks
 
 # clock periods by the cell output that drives each clock, in ns
 PERIODS_NS = {
@@ -87,6 +91,24 @@ def crossing_budget(crossing, periods):
     return min(source, sink)
 
 
+def read_text(folder, name):
+    path = os.path.join(folder, name)
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        return handle.read().strip()
+
+
+# nextpnr-ecp5 0.11 writes "N Hold/min time violations" and one
+# "Hold/min time violation for clock|path" line for each of the ten worst;
+# the older wording without "/min" is taken too.
+def log_figures(log):
+    counts = [int(n) for n in re.findall(r"(\d+) Hold(?:/min)? time violations", log)]
+    paths = re.findall(r"Hold(?:/min)? time violation for (?:clock|path) '", log)
+    errors = re.findall(r"^ERROR:.*$", log, re.M)
+    return max(counts + [len(paths)]), errors
+
+
 def read_json(folder, name):
     path = os.path.join(folder, name)
     if not os.path.exists(path):
@@ -99,7 +121,53 @@ def read_json(folder, name):
 # Report
 # ===============================================================
 
+# ===============================================================
+# Self-test
+# ===============================================================
+
+# The hold case routes a short path whose launch clock arrives early, and
+# its log must count the violation and fail the seed.
+def selftest(build):
+    os.makedirs(build, exist_ok=True)
+    case = "tests/cases/hold_violation"
+    netlist = os.path.join(build, "hold_violation.json")
+    subprocess.run(["yosys", "-q", "-p", f"synth_ecp5 -top hold_violation -json {netlist}",
+                    f"{case}/hold_violation.v"], check=True)
+    with open(os.path.join(build, "nextpnr.log"), "w") as log:
+        status = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
+                                 "--json", netlist, "--lpf", f"{case}/hold_violation.lpf",
+                                 "--report", os.path.join(build, "report.json")],
+                                stdout=log, stderr=subprocess.STDOUT).returncode
+    with open(os.path.join(build, "pnr_status.txt"), "w") as handle:
+        handle.write(f"{status}\n")
+    with open(os.path.join(build, "nextpnr.log")) as handle:
+        holds, errors = log_figures(handle.read())
+
+    failures = []
+    if holds < 1:
+        failures.append("the hold violation of the case is not counted")
+    if not errors:
+        failures.append("no ERROR line counted")
+    if status == 0:
+        failures.append("nextpnr ended with status 0 on a hold violation")
+    result = subprocess.run([sys.executable, __file__, build], capture_output=True, text=True)
+    print(result.stdout)
+    if result.returncode == 0 or f"{holds} hold violations" not in result.stdout:
+        failures.append("the summary does not fail the seed on its hold violation")
+
+    clean = "Info: Max frequency for clock 'clk': 200.00 MHz (PASS at 125.00 MHz)\nInfo: Program finished normally.\n"
+    if log_figures(clean) != (0, []):
+        failures.append("a clean log gives a hold violation or an error")
+    for failure in failures:
+        print(f"summarize_pnr self-test: {failure}")
+    print(f"summarize_pnr self-test: {'FAIL' if failures else 'pass'}, {holds} hold violations, "
+          f"{len(errors)} ERROR lines, nextpnr status {status}")
+    return 1 if failures else 0
+
+
 def main():
+    if sys.argv[1:2] == ["--selftest"]:
+        return selftest(sys.argv[2] if len(sys.argv) > 2 else tempfile.mkdtemp())
     folder = sys.argv[1]
     problems = []
     log_path = os.path.join(folder, "nextpnr.log")
@@ -130,14 +198,32 @@ def main():
             print(f"  clock {clock:50s} {figures['achieved']:8.2f} MHz against {figures['constraint']:8.2f} MHz  {verdict}")
             if verdict != "met":
                 problems.append(f"clock {clock} missed")
+        for problem in check_clocks.report_problems(report):
+            print(f"  CLOCK CONSTRAINT: {problem}")
+            problems.append(f"clock constraint: {problem}")
     else:
         problems.append("no report.json: placement or routing did not finish")
 
-    # hold
-    holds = re.findall(r"Hold time violation for clock '([^']+)'", log)
+    # hold and errors from the log
+    holds, errors = log_figures(log)
+    print(f"  hold violations: {holds}")
+    print(f"  error lines: {len(errors)}")
+    for line in errors[:10]:
+        print(f"      {line}")
     if holds:
-        problems.append(f"{len(holds)} hold violations")
-    print(f"  hold violations: {len(holds)}")
+        problems.append(f"{holds} hold violations")
+    if errors:
+        problems.append(f"{len(errors)} ERROR lines in the log")
+
+    # exit status of place, route and pack, and the bitstream
+    status = read_text(folder, "pnr_status.txt")
+    print(f"  place-and-route exit status: {status if status is not None else 'not recorded'}")
+    if status != "0":
+        problems.append(f"place and route ended with status {status}" if status is not None
+                        else "no pnr_status.txt: the exit status of place and route is not recorded")
+    bitstream = os.path.join(folder, "butwal_chan.bit")
+    if not os.path.exists(bitstream) or os.path.getsize(bitstream) == 0:
+        problems.append("no bitstream")
 
     # post-route sections that crashed
     for error in read_json(folder, "post_route_errors.json") or []:
