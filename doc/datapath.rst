@@ -223,7 +223,8 @@ Condition                Action
 otherwise                no change
 =======================  =================================
 
-The thresholds are 0x05000000 and 0x03300000. Their ratio of 1.96 dB is
+A disabled entry updates ``P`` and ``g`` like an enabled one. The
+thresholds are 0x05000000 and 0x03300000. Their ratio of 1.96 dB is
 wider than one gain step of 1.505 dB, to avoid a limit cycle. An entry
 loads ``g`` from its initial gain code and sets ``P = 0x04180000``. The
 gain code of an output is the code in force when it was computed.
@@ -249,7 +250,9 @@ later group, in the mixer and in the filter and gain stage alike. The
 outputs of group ``G`` are carried in frame ``G + 3`` for every class,
 and the header of frame ``G0 + 3`` is the first to show the channel's
 new configuration count. Every apply increments the count, including the
-reload of every channel after an engine reset.
+reload of every channel after an engine reset requested through
+``RESET``. The engine reset of a core reset reloads no channel, so every
+count reads 0 until the channel's first commit.
 
 A tuner uses a tuning word of zero until its first apply. While a port
 is down its three tuners are held with zero state and put zero samples

@@ -89,7 +89,9 @@ Word       Name                  Content
 The frame number counts from 0 at the release of the core reset and wraps
 at 2^30. Words 2 to 6 are the same in all four quarters of a frame. The
 port flags and the capture flag are sampled in the clock in which
-``timebase = 128 F`` and the tuner counts one clock later. The channel
+``timebase = 128 F`` and the tuner counts one clock later. A port that
+comes up at the boundary of frame ``Fr`` is shown up in the header of
+frame ``Fr``. The channel
 configuration counts and the miss count are taken just before word 0 of
 the frame is built, so the miss count of ``STATUS`` covers the earlier
 frames since the link reset.
@@ -419,8 +421,10 @@ Offset     Name             Type  Fields                                       R
 =========  ===============  ====  ===========================================  =====
 
 ``TUNER_COMMIT`` at 0x02F0 (W1P) takes a mask of tuners, bit ``t`` for
-tuner ``t``. Each committed tuner loads its ``TUNER_FTW`` at the next
-frame boundary at which its port is not in reset (``RESET``). A port that
+tuner ``t``. It copies the ``TUNER_FTW`` of each tuner in its mask at once,
+and the tuner loads the copy at the next frame boundary at which its port
+is not in reset (``RESET``), so a later write applies at the next commit.
+A port that
 is down from a lost clock does not hold the commit back. Its tuners load
 the word at that boundary, step the count and zero the phase when the
 port restarts.
@@ -440,7 +444,7 @@ Offset     Name                  Type  Fields                                   
 0x02       ``CHAN_STATUS``       R     [3:0] configuration count, [4] commit pending, [13:8] gain  0
                                        code
 0x03       ``CHAN_MISSES``       R     deadline misses                                             0
-0x04       ``CHAN_POWER``        R     power estimate                                              0
+0x04       ``CHAN_POWER``        R     power estimate, 0 until the channel's first apply           0
 =========  ====================  ====  ==========================================================  =================
 
 The channel shadows are LUT RAM, which configuration loads with zeros
@@ -499,7 +503,7 @@ Address    Name                 Type  Fields                                    
                                       [5] SDRAM ready
 0x0903     ``CAP_START_FRAME``  R     frame in which the capture started                                0
 0x0904     ``CAP_WORDS``        R     16-bit words written                                              0
-0x0905     ``CAP_READ_ADDR``    RW    read-back word address (even)                                     0
+0x0905     ``CAP_READ_ADDR``    RW    [23:1] read-back word address, [0] reads 0                        0
 0x0906     ``CAP_READ_DATA``    R     word at the address in [15:0], the next one in [31:16], then the  SDRAM contents
                                       address advances by 2
 =========  ===================  ====  ================================================================  ==============
@@ -537,7 +541,10 @@ trigger and the start cancels the trigger and leaves the capture armed.
 The armed bit clears when the capture starts. In the clock in which a
 capture starts, a stop still cancels the trigger, and a ``CAP_CTRL`` write
 is taken after the start, so its tuners and arm bit apply to the next
-capture. A capture that stops with
+capture. A write of 3 to ``CAP_COMMAND`` takes each bit on the state
+before the write: an armed, idle capture is triggered and the stop does
+nothing, a trigger that waits for its start is cancelled, and a running
+capture stops. A capture that stops with
 an odd number of samples in its FIFO writes the last one as a half burst
 with the upper four words masked.
 
@@ -717,7 +724,8 @@ Offset  Name                  Type  Fields
 0x05    ``REPORT_SEQUENCE``   R     [15:0] sequence number of the snapshot latched
 ======  ====================  ====  ===================================================================
 
-Every report word resets to 0. Offsets 0x06 and 0x07 read zero. A read
+Every report word resets to 0. Offsets 0x06 and 0x07 read zero without
+error, latched or not. A read
 of ``REPORT_COUNT`` copies the channel's values and the sequence number
 of the snapshot into a latch in one core clock, and offsets 0x01 to
 0x05 return the latch. A read of offsets 0x01 to 0x05 of a channel that

@@ -123,8 +123,10 @@ Late port-up           A port flagged up between frame boundaries starts its tun
 Tuner word at reset    Every tuner uses ``W = 0`` from ``T = 0`` until its first apply.
 Half-band centre       The value 2^17 is outside the 18-bit range. The file holds
                        ``20000`` (its low 18 bits) and the tap must be used as +2^17.
-Engine reset           The reload is an apply of the entry in force for every channel,
-                       including one never configured, so every count increments.
+Engine reset           The reload after a ``RESET`` request is an apply of the entry in
+                       force for every channel, including one never configured, so every
+                       count increments. The engine reset of a core reset reloads no
+                       channel, and every count reads 0 until the channel's first apply.
 Lost outputs           Outputs of groups ``G_lost`` to ``G - 1`` are sent as zero words
                        and counted as deadline misses.
 Class change           The outputs that a change to a shorter class leaves out are sent
@@ -241,8 +243,9 @@ Specification.
 =====================  ==================================================================
 Point                  Rule in the model
 =====================  ==================================================================
-Counted output         The engine's valid flag of the output. A disabled entry has no
-                       outputs, so its blocks have zero count and no port-down flag.
+Counted output         The engine's valid flag of the output. The outputs of a disabled
+                       entry are not counted, so its blocks have zero count and no
+                       port-down flag.
 Block calendar         The class field of the entry in force, enabled or not. A slot not
                        loaded since the last reset runs class A, and its records are
                        empty, change nothing in the report and are not formed.
@@ -252,6 +255,9 @@ First block            Runs from ``G0`` to the first block end at or after ``G0`
 Engine reset           Block ends in groups ``G_lost`` to ``G - 1`` push nothing and the
                        block in progress is lost. A bare reload group ``G`` is taken
                        as ``(G, G)``. Records pushed before the reset are delivered.
+                       For a reset whose first lost frame is ``F0`` the design may push
+                       the block ends of groups ``F0 - 3`` to ``F0 - 1``, so a checker
+                       gives as ``G_lost`` the first group that pushed nothing.
 Change of ``k``        Takes effect at the first multiple of ``2^max(old, new)`` after the
                        frame of the write. A write in an aligned frame waits for the
                        next multiple.

@@ -190,9 +190,9 @@ longer than either synchronizer, so both core views see the reset before
 it is released.
 
 The engine reset clears the engine contexts and the apply register. When
-the context manager sees the release, it sets the reload flag of every
-channel and reloads each one through the normal commit transfer, with its
-table entry. Every apply, reloads included, steps the channel's
+the context manager sees the release of an engine reset requested through
+``RESET``, it sets the reload flag of every channel and reloads each one
+through the normal commit transfer, with its table entry. Every apply, reloads included, steps the channel's
 configuration count by one. The context manager does not depend on the
 drain for its counts. A channel whose commit is still pending at the
 release carries the reload in that commit. A channel whose transfer is
@@ -209,8 +209,10 @@ reset.
 ---------------
 
 The core reset at power-up or PLL relock clears every flop of
-section 2.1 and starts the engine reset as well. It is outside the
-models.
+section 2.1 and starts the engine reset as well. The engine reset of a
+core reset reloads no channel, so every configuration count reads 0 and
+no channel is loaded until its first commit. The core reset is outside
+the models.
 
 The contract also allows a core datapath reset of the context manager's
 transfer sequencer and the requesters' open flags, which drains like the

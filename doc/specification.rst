@@ -1148,13 +1148,16 @@ given below.
        drive ``qspi_io``. Raised at power-up, on loss of PLL lock and by a
        PLL restart. The saved SCLK sector and the restart reference of
        each port are kept.
-     - Time base and frame number start from 0, the link sends training,
-       both ports start and every channel is loaded.
+     - Time base and frame number start from 0, the link sends training
+       and both ports start. Every configuration count reads 0 and no
+       channel is loaded until its first commit.
    * - engine
      - Engines, scheduler, contexts and the bus read side are held.
        Channel words go out as all zeros and count as deadline misses.
-     - The context manager reloads every channel, one at a time through
-       the commit hand-off, with its last committed entry. A channel
+     - After a ``RESET`` request the context manager reloads every
+       channel, one at a time through the commit hand-off, with its last
+       committed entry. The engine reset of a core reset reloads no
+       channel. A channel
        never committed is reloaded with the all-zero entry, which is
        disabled. Each reload takes effect at its own group and steps that
        channel's configuration count by one. An output is valid again
@@ -2104,8 +2107,11 @@ touched.
 
 An engine reset clears every block sum, count and flag of that engine,
 and the engine pushes no record while it is in reset. A record pushed
-before the reset still enters the FIFO. The report unit marks the loss
-with its own flag (section 18.5).
+before the reset still enters the FIFO. For a reset whose first lost
+frame is ``F0`` (section 12), block ends in groups ``F0 - 3`` to
+``F0 - 1`` may push their records, and from group ``F0`` on none does
+until the reload. The report unit marks the loss with its own flag
+(section 18.5).
 
 18.4 Record FIFO
 ----------------
