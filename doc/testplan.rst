@@ -318,64 +318,69 @@ output is unknown, reading ``ID`` and polling ``STATUS`` until the PLL,
 both ports and the engines are up. The cases are listed below with the
 finding of the design review that each covers.
 
-======================  ===================================================================  =======================================================  ==========
-Case                    Drives                                                               Checks                                                   Covers
-======================  ===================================================================  =======================================================  ==========
-``full_mixed``          24 channels in mixed classes over six tuners, both ports, 40 frames  every link word against the model, the payload from the  R5, R6
-                        (2,040 in the full run)                                              first frame at full load (at least 10 such frames,
-                                                                                             2,000 in the full run)
-``full_class_a``        24 channels in class A, every MAC clock booked, 30 frames (2,040 in  every link word, no deadline miss, the payload as in     R6
-                        the full run)                                                        ``full_mixed``
-``retune_offsets``      one retune per commit, the commit's last nibble swept over the       every word of every channel, retuned and not             R4
-                        frame in 32 ns steps (8 ns in the full run)
-``reset_domains``       engine, link, port A, port B and capture reset alone in traffic, a   status byte, unaffected channels, commit after reset     R3
-                        read 0, 2 and 4 core clocks after the 64-clock reset (-2 to 7 in     applied once or refused
-                        the full run), at each offset from 0 a second engine reset and a
-                        commit after it
-``port_restart``        port A reset at DCO phases 0 to 7 ns in 1 ns steps, two restarts at  pin-to-time-base constant per start, identical at equal  R1, S1
-                        0 and 4 ns, then 0.2 ns steps from 3.0 to 4.0 ns (0.5 ns steps       phase, unchanged over 0.2 ns steps, port B words
-                        restarted twice and 0.2 ns steps from 3.0 to 6.4 ns in the full
-                        run), ``PORT_STATUS`` and ``PORT_PHASE`` read after each start
-``lost_clock``          on port A: 40 ns dropout, runt, one missed pulse, 240 MHz for 8 us,  restart with the original constant, ``LOST_COUNT``       R2, R7, S2
-                        drift of 200 ps/us for 20 us, each followed by the return            steps by one, port B undisturbed, gain codes of the
-                                                                                             words while down
-``qspi_phase``          reads and writes at 15.625 MHz with the SCK phase swept over 8 ns    read data, setup window, status byte bits 0 and 1,       R8
-                        in 0.5 ns steps, an unmapped read, a cut write, a 3 us stall and a   stalled and slow transactions
-                        100 ns SCK
-``capture``             capture of tuners 1 and 4, a read-back attempted while running,      every word written read back and equal to the model's
-                        stop after 10 frames (40 in the full run), read-back after           capture words, write rate, SDRAM timing, error status
-                        ``CAP_STATUS[5]`` of 128 words through ``CAP_READ_DATA`` and 1,024   while running
-                        through the aliases (512 and 2,560)
-``capture_stop``        a trigger and a stop in one frame, two captures of tuners 1 and 4    the cancelled trigger leaves the capture armed,
-                        and of 2 and 5 stopped one tuner output apart after 3 frames (12 in  ``CAP_STATUS`` after each stop, every word read back
-                        the full run), a capture whose controller is kept from writing for   equal to the model, after the overflow with the outputs
-                        36 us                                                                that found the FIFO full left out, write rate
-``capture_drain``       three captures held off the SDRAM for 10, 10 and 36 us just before   the newest words read back equal to the model in the
-                        their stop, then a burst read of the newest words as the first       first access after done, every word read back, no DQ
-                        access after the interrupt, after ``CAP_STATUS`` shows the capture   overlap
-                        stopped and after the stop that follows an overflow
-``capture_turnaround``  a capture held off for 10 us before its stop, then 16 reads of       read data equal to the model, no DQ overlap, the
-                        words in the open row while the FIFO drains                          closest ``WRITE`` 12 clocks after a ``READ``
-``capture_long``        full length only: a 4 ms capture stopped by the host, checked with   ``CAP_STATUS``, ``CAP_WORDS``, ``IRQ_STATUS[2]``, every
-                        the link streamed (section 4.12), the first 514 and the last 512     link word, the words read back equal to the model
-                        words read back
-``capture_full``        full length only: a capture until the memory of 2^24 words is full   ``CAP_STATUS`` full, ``CAP_WORDS``, ``IRQ_STATUS[2]``,
-                        (268 ms), the first 514 and the last 512 words read back, checked    every link word, the words read back equal to the model
-                        with the link streamed
-``irq``                 a 40 ns dropout on port A and on port B and an engine reset, with    ``IRQ_STATUS`` after each event, clearing by a write of
-                        ``IRQ_ENABLE`` set, cleared and set again                            1 and none by a write of 0, ``host_irq_n`` level
-``irq_capture``         a capture stopped after two frames                                   ``IRQ_STATUS[2]`` set, masked and cleared by a write of
-                                                                                             1, ``host_irq_n`` level
-``port_ctrl``           a ramp on port A, then the driver sending swapped bits with lanes 1  ``PATTERN_ERRORS`` zero when the settings match and not
-                        and 4 ahead by 1 and 3 bit times, ``PORT_CTRL`` set to match,        zero when they do not, every word against the model of
-                        without the lane 4 slip and without the bit swap, each taken by a    the samples as the port takes them
-                        port reset
-``link_train``          a training request just after an engine reset and just after a port  the training frames, every word after them, the reloads
-                        reset                                                                and the port start placed in the training by the words
-``fourstate``           30 us from power-up under Icarus, ``PORT_STATUS`` and                no unknown control output, read data included, and no
-                        ``PORT_PHASE`` read before the first port start                      error status on the port reads
-``loopback``            stand-in top                                                         the testbench parts against each other
-======================  ===================================================================  =======================================================  ==========
+=======================  ===================================================================  =======================================================  ==========
+Case                     Drives                                                               Checks                                                   Covers
+=======================  ===================================================================  =======================================================  ==========
+``full_mixed``           24 channels in mixed classes over six tuners, both ports, 40 frames  every link word against the model, the payload from the  R5, R6
+                         (2,040 in the full run)                                              first frame at full load (at least 10 such frames,
+                                                                                              2,000 in the full run)
+``full_class_a``         24 channels in class A, every MAC clock booked, 30 frames (2,040 in  every link word, no deadline miss, the payload as in     R6
+                         the full run)                                                        ``full_mixed``
+``retune_offsets``       one retune per commit, the commit's last nibble swept over the       every word of every channel, retuned and not             R4
+                         frame in 32 ns steps (8 ns in the full run)
+``reset_domains``        engine, link, port A, port B and capture reset alone in traffic, a   status byte, unaffected channels, commit after reset     R3
+                         read 0, 2 and 4 core clocks after the 64-clock reset (-2 to 7 in     applied once or refused
+                         the full run), at each offset from 0 a second engine reset and a
+                         commit after it
+``port_restart``         port A reset at DCO phases 0 to 7 ns in 1 ns steps, two restarts at  pin-to-time-base constant per start, identical at equal  R1, S1
+                         0 and 4 ns, then 0.2 ns steps from 3.0 to 4.0 ns (0.5 ns steps       phase, unchanged over 0.2 ns steps, port B words
+                         restarted twice and 0.2 ns steps from 3.0 to 6.4 ns in the full
+                         run), ``PORT_STATUS`` and ``PORT_PHASE`` read after each start
+``lost_clock``           on port A: 40 ns dropout, runt, one missed pulse, 240 MHz for 8 us,  restart with the original constant, ``LOST_COUNT``       R2, R7, S2
+                         drift of 200 ps/us for 20 us, each followed by the return            steps by one, port B undisturbed, gain codes of the
+                                                                                              words while down
+``qspi_phase``           reads and writes at 15.625 MHz with the SCK phase swept over 8 ns    read data, setup window, status byte bits 0 and 1,       R8
+                         in 0.5 ns steps, an unmapped read, a cut write, a 3 us stall and a   stalled and slow transactions
+                         100 ns SCK
+``capture``              capture of tuners 1 and 4, a read-back attempted while running,      every word written read back and equal to the model's
+                         stop after 10 frames (40 in the full run), read-back after           capture words, write rate, SDRAM timing, error status
+                         ``CAP_STATUS[5]`` of 128 words through ``CAP_READ_DATA`` and 1,024   while running
+                         through the aliases (512 and 2,560)
+``capture_stop``         a trigger and a stop in one frame, two captures of tuners 1 and 4    the cancelled trigger leaves the capture armed,
+                         and of 2 and 5 stopped one tuner output apart after 3 frames (12 in  ``CAP_STATUS`` after each stop, every word read back
+                         the full run), a capture whose controller is kept from writing for   equal to the model, after the overflow with the outputs
+                         36 us                                                                that found the FIFO full left out, write rate
+``capture_drain``        three captures held off the SDRAM for 10, 10 and 36 us just before   the newest words read back equal to the model in the
+                         their stop, then a burst read of the newest words as the first       first access after done, every word read back, no DQ
+                         access after the interrupt, after ``CAP_STATUS`` shows the capture   overlap
+                         stopped and after the stop that follows an overflow
+``capture_turnaround``   a capture held off for 10 us before its stop, then 16 reads of       read data equal to the model, no DQ overlap, the
+                         words in the open row while the FIFO drains                          closest ``WRITE`` 12 clocks after a ``READ``
+``capture_start_clock``  a ``CAP_CTRL`` write from tuners 0 and 1 to 3 and 4, and separately  the placement, then ``CAP_START_FRAME``, ``CAP_STATUS``
+                         a stop, placed from 2 clocks before to 2 clocks after the start      and ``CAP_CTRL``, the words of the writes 1 clock
+                         clock of a triggered capture, and a trigger after the write and      before and in the start clock and of the captures that
+                         after the stop in the start clock                                    follow, equal to the model with the tuners in force at
+                                                                                              the start, no words after a later stop
+``capture_long``         full length only: a 4 ms capture stopped by the host, checked with   ``CAP_STATUS``, ``CAP_WORDS``, ``IRQ_STATUS[2]``, every
+                         the link streamed (section 4.12), the first 514 and the last 512     link word, the words read back equal to the model
+                         words read back
+``capture_full``         full length only: a capture until the memory of 2^24 words is full   ``CAP_STATUS`` full, ``CAP_WORDS``, ``IRQ_STATUS[2]``,
+                         (268 ms), the first 514 and the last 512 words read back, checked    every link word, the words read back equal to the model
+                         with the link streamed
+``irq``                  a 40 ns dropout on port A and on port B and an engine reset, with    ``IRQ_STATUS`` after each event, clearing by a write of
+                         ``IRQ_ENABLE`` set, cleared and set again                            1 and none by a write of 0, ``host_irq_n`` level
+``irq_capture``          a capture stopped after two frames                                   ``IRQ_STATUS[2]`` set, masked and cleared by a write of
+                                                                                              1, ``host_irq_n`` level
+``port_ctrl``            a ramp on port A, then the driver sending swapped bits with lanes 1  ``PATTERN_ERRORS`` zero when the settings match and not
+                         and 4 ahead by 1 and 3 bit times, ``PORT_CTRL`` set to match,        zero when they do not, every word against the model of
+                         without the lane 4 slip and without the bit swap, each taken by a    the samples as the port takes them
+                         port reset
+``link_train``           a training request just after an engine reset and just after a port  the training frames, every word after them, the reloads
+                         reset                                                                and the port start placed in the training by the words
+``fourstate``            30 us from power-up under Icarus, ``PORT_STATUS`` and                no unknown control output, read data included, and no
+                         ``PORT_PHASE`` read before the first port start                      error status on the port reads
+``loopback``             stand-in top                                                         the testbench parts against each other
+=======================  ===================================================================  =======================================================  ==========
 
 The cases on the absolute latency and on the clocks around each reset
 release are listed below.
@@ -691,10 +696,15 @@ Case              Mix            Payload    Share of the lanes  Frames at full l
 -----------------
 
 Each trigger starts a capture of its own, which runs to the next
-trigger. Its tuners are those of the last ``CAP_CTRL`` write before it,
-and it is checked when ``CAP_WORDS`` is read in it. A trigger that a
-stop cancels has nothing to check beyond the ``CAP_STATUS`` read of the
-case. The checker follows ``CAP_READ_ADDR`` through the host accesses
+trigger. Its tuners are those of the last ``CAP_CTRL`` write that the
+capture unit took before the clock in which the capture started, clock
+``128 S`` of the time base (``S`` is ``CAP_START_FRAME``). A
+``CAP_CTRL`` write after the trigger is placed by the testbench's log of
+the capture unit (``capture w`` lines, each with the time base of the
+clock in which the unit takes the write), and the capture fails its
+check when that line is missing. A capture is checked when ``CAP_WORDS``
+is read in it. A trigger that a stop cancels has nothing to check beyond
+the ``CAP_STATUS`` read of the case. The checker follows ``CAP_READ_ADDR`` through the host accesses
 from its value at the trigger. A read of ``CAP_READ_DATA`` returns the
 pair at the address and advances it by 2, and a read of alias ``i``
 returns the pair at the address plus ``2i`` and leaves it. Every read
@@ -720,7 +730,18 @@ such output, give or take one output. A capture that stopped because the
 memory is full must show exactly 2^24 words. The write rate is reported
 as the words written and left out, times 16 bits, over the clocks from
 the departure of output ``16 S`` to the decode, against the 1.0 Gb/s of
-the specification, section 8.2.
+the specification, section 8.2. A capture whose stop was decoded before
+output ``16 S`` left must show no words, and it has nothing to read
+back.
+
+A case that places writes against the start clock lists them in
+``start_clock`` of its ``check.json``. For each placement the capture
+unit's log gives the clock of the trigger, in frame ``F``, and of the
+placed stop or ``CAP_CTRL`` write, which must lie at the listed offset
+from clock ``128 (F + 1)``. Every ``CAP_START_FRAME`` read after the
+placed write and before the next trigger must give ``F + 1`` when the
+placement lets the capture start, and the value read before the trigger
+when the stop cancelled it.
 
 ``CAP_STATUS`` shows a capture stopped or full only once its FIFO has
 drained into the SDRAM (Interface, section 5.6), so ``capture_drain``
@@ -899,7 +920,8 @@ The CI cases are ``full_mixed``, ``full_class_a``, ``retune_offsets``,
 ``irq``, ``irq_capture``, ``port_ctrl``, ``link_train``,
 ``engine_reset_edges``, ``late_answers``, ``status_no_answer``,
 ``engine_reset_join``, ``drift_window``, ``drift_restart``,
-``pll_restart``, ``capture_drain``, ``capture_turnaround``, every
+``pll_restart``, ``capture_drain``, ``capture_turnaround``,
+``capture_start_clock``, every
 ``protocol_*`` case and the report cases ``report_steady``,
 ``report_retune``, ``report_lost_clock``, ``report_engine_reset``,
 ``report_interval_change``, ``report_hold_sweep``,

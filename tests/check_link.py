@@ -1925,19 +1925,57 @@ def tuner_delay():
     return int(found.group(1))
 
 
+# Capture writes of the testbench's capture monitor, each with the time
+# base of the clock in which the capture unit takes it
+def capture_rows(events):
+    rows = []
+    for when, words in events:
+        if words[:2] == ["capture", "w"] and len(words) >= 6:
+            rows.append({"address": int(words[2], 16), "data": int(words[3], 16), "clock": int(words[5]),
+                         "time": when})
+    return rows
+
+
+# the first capture write of the access's address and data from its key edge
+def capture_row_of(rows, access):
+    for row in rows:
+        if row["address"] == access["address"] and row["data"] == access["data"] \
+                and access["key"] <= row["time"] <= access["key"] + 64 * CORE_PS:
+            return row
+    return None
+
+
 # Each trigger starts a capture of its own, read back before the next.
-# The tuners are those of the last CAP_CTRL write before the trigger.
+# The tuners are taken in the clock in which the capture starts, clock
+# 128 S of its start frame S, so a CAP_CTRL write after the trigger
+# counts only if the capture unit took it before that clock. Such a
+# write needs the capture monitor's log, and without it the segment
+# has no tuners.
 def capture_segments(run):
     triggers = [n for n, a in enumerate(run.accesses) if a["kind"] == "write" and a["address"] == CAP_COMMAND
                 and a["data"] & 1 and not a["cut"]]
+    rows = capture_rows(run.events)
     segments = []
     for position, index in enumerate(triggers):
         stop = triggers[position + 1] if position + 1 < len(triggers) else len(run.accesses)
-        control = [a["data"] for a in run.accesses[:index] if a["kind"] == "write" and a["address"] == CAP_CTRL
+        earlier = [a for a in run.accesses[:index] if a["kind"] == "write" and a["address"] == CAP_CTRL
                    and not a["cut"]]
-        value = control[-1] if control else 0x10
+        later = [a for a in run.accesses[index:stop] if a["kind"] == "write" and a["address"] == CAP_CTRL
+                 and not a["cut"]]
+        value = earlier[-1]["data"] if earlier else 0x10
+        start = last_read(run.accesses[index:stop], CAP_START_FRAME)
+        problem = None
+        for access in later:
+            row = capture_row_of(rows, access)
+            if row is None or start is None:
+                problem = "no capture unit clock for the CAP_CTRL write with key %d" % access["key"] \
+                    if row is None else "CAP_START_FRAME was not read"
+                break
+            if row["clock"] < 128 * start:
+                value = access["data"]
         segments.append({"trigger": run.accesses[index], "accesses": run.accesses[index:stop],
-                         "tuners": (value & 7, value >> 4 & 7), "address": read_address_at(run.accesses[:index])})
+                         "tuners": None if problem else (value & 7, value >> 4 & 7), "problem": problem,
+                         "address": read_address_at(run.accesses[:index])})
     return segments
 
 
@@ -1978,7 +2016,14 @@ def check_capture(run, check, result, verdict, spans=None):
         if start is None:
             verdict.check(name + "read-back", False, "CAP_START_FRAME was not read")
             continue
+        if segment["tuners"] is None:
+            verdict.check(name + "tuners", False, segment["problem"])
+            continue
         status = last_read(accesses, CAP_STATUS)
+        if written == 0:
+            verdict.note(name + "words", "none written, start frame %d" % start)
+            check_capture_rate(run, segment, start, written, 0, status, name, verdict)
+            continue
         overflow = status is not None and bool(status >> 4 & 1)
         ranges = check.get("capture_ranges", {}).get(str(number + 1), [[0, written]])
         reads, paths = capture_reads(accesses, segment["address"])
@@ -2044,7 +2089,8 @@ def overflow_gap(got, written, want):
 # full. The outputs that left the tuner before the stop are the ones it
 # must hold, less those left out by an overflow, give or take one at
 # either end for the clock of the decode, and the write rate is taken
-# over the time in which they left.
+# over the time in which they left. A stop decoded before output 16 S
+# left must leave the capture without words.
 def check_capture_rate(run, segment, start, written, skipped, status, name, verdict):
     if status is not None and status >> 2 & 1:
         verdict.check(name + "rate", written == CAPTURE_MEMORY_WORDS,
@@ -2059,6 +2105,11 @@ def check_capture_rate(run, segment, start, written, skipped, status, name, verd
     delay = tuner_delay()
     stop = run.timebase_clock(row["lookup"])
     clocks = stop - 128 * start - 7 - delay
+    if clocks <= 0:
+        verdict.check(name + "rate", written == 0,
+                      "%d words, stop decoded %d core clocks before output %d left the tuner (TUNER_DELAY %d)" % (
+                          written, -clocks, 16 * start, delay))
+        return
     outputs = -(-clocks // TUNER_SAMPLE_CLOCKS)
     expected = CAPTURE_SAMPLE_WORDS * outputs - skipped
     rate = gbps((written + skipped) * CAPTURE_WORD_BITS, Fraction(clocks * CORE_PS, 10 ** 12)) if clocks > 0 else 0.0
@@ -2066,6 +2117,59 @@ def check_capture_rate(run, segment, start, written, skipped, status, name, verd
                   "%.3f Gb/s, %d words over the %d core clocks in which %d tuner outputs left for it "
                   "(TUNER_DELAY %d), %d words expected; specification %.3f Gb/s" % (
                       rate, written, clocks, outputs, delay, expected, CAPTURE_BPS / 1e9))
+
+
+# Writes placed against the clock in which a capture starts. The capture
+# monitor gives the clock in which the capture unit takes the trigger,
+# in frame F, and the placed write, which must land at its offset from
+# the start clock 128 (F + 1). CAP_START_FRAME, read after the placed
+# write and before any later trigger, must then give F + 1 when the
+# capture starts and the value read before the trigger when the trigger
+# was cancelled.
+def check_start_clock(run, check, verdict):
+    rows = capture_rows(run.events)
+    marks = [(when, words[2]) for when, words in run.events if words[:2] == ["mark", "start_clock"]
+             and len(words) > 2]
+    for placement in check["start_clock"]:
+        name = "start clock %s " % placement["label"]
+        times = [when for when, label in marks if label == placement["label"]]
+        if len(times) != 1:
+            verdict.check(name + "placement", False, "%d marks in the log" % len(times))
+            continue
+        # The last access before a mark is logged at the mark's own time.
+        later = [when for when, _ in marks if when > times[0]]
+        end = min(later) if later else float("inf")
+        accesses = [a for a in run.accesses if times[0] < a["time"] <= end and not a["cut"]]
+        triggers = [n for n, a in enumerate(accesses) if a["kind"] == "write" and a["address"] == CAP_COMMAND
+                    and a["data"] & 1]
+        if placement["write"] == "stop":
+            placed = [n for n, a in enumerate(accesses) if a["kind"] == "write" and a["address"] == CAP_COMMAND
+                      and a["data"] & 2 and triggers and n > triggers[0]]
+        else:
+            placed = [n for n, a in enumerate(accesses) if a["kind"] == "write" and a["address"] == CAP_CTRL
+                      and triggers and n > triggers[0]]
+        trigger_row = capture_row_of(rows, accesses[triggers[0]]) if triggers else None
+        placed_row = capture_row_of(rows, accesses[placed[0]]) if placed else None
+        if trigger_row is None or placed_row is None:
+            verdict.check(name + "placement", False, "no capture unit clock for the %s" %
+                          ("trigger" if trigger_row is None else placement["write"]))
+            continue
+        start = trigger_row["clock"] // 128 + 1
+        offset = placed_row["clock"] - 128 * start
+        verdict.check(name + "placement", offset == placement["offset"],
+                      "trigger in clock %d, %s in clock %d, %d from the start clock of frame %d, %d intended" % (
+                          trigger_row["clock"], placement["write"], placed_row["clock"], offset, start,
+                          placement["offset"]))
+
+        before = last_read(accesses[:triggers[0]], CAP_START_FRAME)
+        following = [n for n in triggers if n > placed[0]]
+        reads = [a["data"] for a in accesses[placed[0]:following[0] if following else len(accesses)]
+                 if a["kind"] == "read" and a["address"] == CAP_START_FRAME and not a.get("status", 0) & 1]
+        want = start if placement["starts"] else before
+        verdict.check(name + "start frame", bool(reads) and want is not None and all(r == want for r in reads),
+                      "CAP_START_FRAME %s, %s %s" % (
+                          ", ".join("%d" % r for r in reads) or "not read",
+                          "started in frame" if placement["starts"] else "cancelled, earlier value", want))
 
 
 # A case that makes the controller serve reads while write bursts are
@@ -2342,7 +2446,7 @@ def capture_spans(run):
     for number, segment in enumerate(capture_segments(run)):
         start = last_read(segment["accesses"], CAP_START_FRAME)
         written = last_read(segment["accesses"], CAP_WORDS)
-        if start is None or written is None:
+        if start is None or written is None or segment["tuners"] is None:
             continue
         stops = [a for a in segment["accesses"] if a["kind"] == "write" and a["address"] == CAP_COMMAND
                  and a["data"] & 2 and not a["cut"]]
@@ -2882,6 +2986,8 @@ def check_stretch(case, out, check, events, words, verdict, hints, final=True):
     check_payload(run, check, verdict)
     if "capture" in check.get("checks", ()):
         check_capture(run, check, result, verdict)
+    if check.get("start_clock"):
+        check_start_clock(run, check, verdict)
     return run
 
 

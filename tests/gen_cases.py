@@ -105,6 +105,12 @@ ENGINE_EDGE_PS = FRAME_PS - TIMEBASE_LEAD_PS - 19 * CORE_PS // 2
 # with the bus monitor of the testbench.
 CANCEL_TRIGGER_PS = -TIMEBASE_LEAD_PS - 9 * CORE_PS // 2
 
+# A write this long after a trigger at CANCEL_TRIGGER_PS reaches the
+# capture unit in the clock of the next frame start, which is the clock
+# in which the triggered capture starts. Found with the capture monitor
+# of the testbench.
+START_CLOCK_WRITE_PS = WRITE_AFTER_WRITE_PS + 3 * CORE_PS
+
 # The capture FIFO holds 511 tuner outputs of 8 core clocks, 32.7 us
 CAPTURE_STALL_NS = 36000
 
@@ -985,6 +991,85 @@ def case_capture_stop(full):
     capture_readback(stimulus, 4 * 511 + 64 * 8)
     run_frames(stimulus, 2)
     return stimulus, {"checks": ["link", "channels", "capture"]}
+
+
+# CAP_CTRL writes and stops performed from two clocks before to two
+# clocks after the clock in which a triggered capture starts. A CAP_CTRL
+# write from tuners 0 and 1 to tuners 3 and 4 before that clock gives the
+# capture its tuners and loses its arm bit to the start, and from that
+# clock on it is taken after the start and arms the next capture. A stop
+# up to that clock cancels the trigger and leaves the capture armed, and
+# a later one ends the capture before its first tuner output. The
+# captures of the writes one clock before and in the start clock are read
+# back, and so are those of the trigger that follows the write and the
+# stop in the start clock.
+START_CLOCK_OFFSETS = (-2, -1, 0, 1, 2)
+
+
+def start_clock_placement(stimulus, label, control, address, data, offset):
+    stimulus.add("mark", "start_clock", label)
+    stimulus.write(CAP_CTRL, control)
+    stimulus.read(CAP_START_FRAME, "-")
+    stimulus.add("quiet")
+    stimulus.add("write_at", "+3", CANCEL_TRIGGER_PS, "%04x" % CAP_COMMAND, "00000001")
+    stimulus.add("write_after", START_CLOCK_WRITE_PS + offset * CORE_PS, "%04x" % address, "%08x" % data)
+    return {"label": label, "write": "stop" if address == CAP_COMMAND else "ctrl", "offset": offset,
+            "starts": address == CAP_CTRL or offset > 0}
+
+
+def stop_and_read(stimulus, status, control, words=0):
+    stimulus.write(CAP_COMMAND, 2)
+    stimulus.add("poll", "%04x" % CAP_STATUS, "0000000e", "00000008", 100)
+    stimulus.add("read_masked", "%04x" % CAP_STATUS, "0000003f", "%08x" % status)
+    stimulus.read(CAP_CTRL, control)
+    if words:
+        capture_readback(stimulus, words)
+    else:
+        stimulus.read(CAP_START_FRAME, "-")
+
+
+def case_capture_start_clock(full):
+    stimulus = Stimulus()
+    preamble(stimulus)
+    configure(stimulus, "mixed")
+    stimulus.add("poll", "%04x" % CAP_STATUS, "00000020", "00000020", 400)
+    placements = []
+
+    # CAP_CTRL writes
+    for offset in START_CLOCK_OFFSETS:
+        placements.append(start_clock_placement(stimulus, "ctrl%+d" % offset, 0 | 1 << 4 | 1 << 8,
+                                                CAP_CTRL, 3 | 4 << 4 | 1 << 8, offset))
+        armed = int(offset >= 0)
+        stimulus.add("read_masked", "%04x" % CAP_STATUS, "00000007", "%08x" % (2 | armed))
+        stimulus.read(CAP_CTRL, 3 | 4 << 4 | armed << 8)
+        run_frames(stimulus, 1)
+        stop_and_read(stimulus, 0x28 | armed, 3 | 4 << 4 | armed << 8, 64 * 4 if offset in (-1, 0) else 0)
+        if offset == 0:
+            stimulus.write(CAP_COMMAND, 1)
+            run_frames(stimulus, 2)
+            stop_and_read(stimulus, 0x28, 3 | 4 << 4, 64 * 4)
+
+    # stops
+    for offset in START_CLOCK_OFFSETS:
+        placements.append(start_clock_placement(stimulus, "stop%+d" % offset, 1 | 4 << 4 | 1 << 8,
+                                                CAP_COMMAND, 2, offset))
+        if offset > 0:
+            stimulus.add("poll", "%04x" % CAP_STATUS, "0000000e", "00000008", 100)
+            stimulus.add("read_masked", "%04x" % CAP_STATUS, "0000003f", "00000028")
+            stimulus.read(CAP_CTRL, 1 | 4 << 4)
+            stimulus.read(CAP_START_FRAME, "-")
+            stimulus.read(CAP_WORDS, "-")
+            continue
+        run_frames(stimulus, 2)
+        stimulus.add("read_masked", "%04x" % CAP_STATUS, "00000037", "00000021")
+        stimulus.read(CAP_CTRL, 1 | 4 << 4 | 1 << 8)
+        stimulus.read(CAP_START_FRAME, "-")
+        if offset == 0:
+            stimulus.write(CAP_COMMAND, 1)
+            run_frames(stimulus, 2)
+            stop_and_read(stimulus, 0x28, 1 | 4 << 4, 64 * 4)
+    run_frames(stimulus, 2)
+    return stimulus, {"checks": ["link", "channels", "capture"], "start_clock": placements}
 
 
 # Three captures are held off the SDRAM for a while just before their
@@ -2100,6 +2185,7 @@ CASES = {
     "capture_drain": case_capture_drain,
     "capture_long": case_capture_long,
     "capture_turnaround": case_capture_turnaround,
+    "capture_start_clock": case_capture_start_clock,
     "irq": case_irq,
     "irq_capture": case_irq_capture,
     "port_ctrl": case_port_ctrl,

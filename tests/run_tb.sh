@@ -280,7 +280,7 @@ if [ -z "$chosen" ]; then
     chosen="full_mixed full_class_a retune_offsets reset_domains port_restart lost_clock qspi_phase capture
             latency latency_phases reset_release engine_release_commit core_reset_host capture_stop irq
             irq_capture port_ctrl link_train engine_reset_edges late_answers status_no_answer engine_reset_join
-            drift_window drift_restart pll_restart capture_drain capture_turnaround"
+            drift_window drift_restart pll_restart capture_drain capture_turnaround capture_start_clock"
     for extra in "$cases"/protocol_*; do
         [ -d "$extra" ] && chosen="$chosen $(basename "$extra")"
     done

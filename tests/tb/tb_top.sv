@@ -1037,6 +1037,12 @@ module tb_top;
         if (dut.report_publish)
             log_event($sformatf("report publish at %0d", dut.timebase));
     end
+
+    // capture writes in the clock in which the capture unit takes them
+    always @(posedge dut.clk_core)
+        if (dut.cap_bus_write)
+            log_event($sformatf("capture w %04x %08x at %0d", dut.cap_bus_address, dut.cap_bus_wdata,
+                                dut.timebase));
 `endif
 
 `ifndef TB_NO_PROBES

@@ -460,15 +460,57 @@ module tb_sdram_capture;
     integer capture_start_frame;
     integer capture_last_index;
 
-    // Arm, trigger at clock offset trigger_offset of a frame, and note
-    // the frame in which the capture must start.
-    task automatic start_capture(input integer first, input integer second, input integer trigger_offset);
-        bus_write_word(CAP_CTRL, {23'd0, 1'b1, 1'b0, second[2:0], 1'b0, first[2:0]});
+    // Trigger at clock offset trigger_offset of a frame, and note the
+    // frame in which the capture must start.
+    task automatic trigger_capture(input integer trigger_offset);
         bus_access(1'b1, CAP_COMMAND, 32'd1, 200, trigger_offset);
         check(last_error === 1'b0, "trigger answered with error");
         capture_start_frame = issue_frame + 1;
+    endtask
+
+    task automatic wait_start_frame();
         while (!(frame_start && frame_number == capture_start_frame))
             @(negedge clk);
+    endtask
+
+    // arm with the given tuners, trigger and wait for the start frame
+    task automatic start_capture(input integer first, input integer second, input integer trigger_offset);
+        bus_write_word(CAP_CTRL, {23'd0, 1'b1, 1'b0, second[2:0], 1'b0, first[2:0]});
+        trigger_capture(trigger_offset);
+        wait_start_frame();
+    endtask
+
+    // Write performed offset clocks from the clock in which the unit sees
+    // the frame start of the given frame, negative for earlier clocks.
+    // bus_access aligns on the time base of the clock before its strobe,
+    // from which frame_start is registered, so the clock is checked
+    // against the monitor below.
+    integer watched_frame      = -1;
+    time    watched_start_time = 0;
+    time    write_strobe_time  = 0;
+
+    always @(posedge clk) begin
+        if (frame_start && frame_number == watched_frame)
+            watched_start_time = $time;
+        if (bus_write)
+            write_strobe_time = $time;
+    end
+
+    task automatic place_write(input [15:0] address, input [31:0] data, input integer frame,
+                               input integer offset);
+        integer placed;
+        watched_frame      = frame;
+        watched_start_time = 0;
+        bus_access(1'b1, address, data, 200, offset < 0 ? offset + 128 : offset);
+        check(last_error === 1'b0, $sformatf("write %h answered with error", address));
+        while (watched_start_time == 0)
+            @(posedge clk);
+
+        // The times are unsigned, so the difference is taken from 8 clocks ahead.
+        placed = (write_strobe_time + 8 * CLOCK_PERIOD - watched_start_time) / CLOCK_PERIOD;
+        placed = placed - 8;
+        check(placed == offset, $sformatf("write %h performed %0d clocks from the frame %0d start, %0d intended",
+                                          address, placed, frame, offset));
     endtask
 
     // Stop at clock offset stop_offset after the first tuner strobe that
@@ -616,6 +658,8 @@ module tb_sdram_capture;
     integer    writes_at_done;
     integer    overlaps_before;
     integer    starts_before;
+    integer    placement;
+    integer    previous_start;
     time       capture_time;
     reg [31:0] value;
     reg [31:0] status;
@@ -1056,6 +1100,121 @@ module tb_sdram_capture;
         expect_register(CAP_WORDS, words_expected);
         check_stored(4, 1, words_expected, 16 * capture_start_frame, first_write);
         bus_write_word(CAP_CTRL, 32'h0000_0014);
+        test_end();
+
+        // -------------------------------------------------------
+        test_begin("stop_at_start");
+
+        // A stop from two clocks before to two clocks after the clock in
+        // which the capture would start. Up to that clock it cancels the
+        // trigger and leaves the capture armed, which a second trigger then
+        // shows. After it the capture ends before any output of its frame.
+        for (placement = -2; placement <= 2; placement = placement + 1) begin
+            bus_write_word(CAP_CTRL, 32'h0000_0141);
+            bus_read_word(CAP_START_FRAME, value);
+            previous_start = value;
+            starts_before  = capture_starts;
+            trigger_capture(20);
+            place_write(CAP_COMMAND, 32'd2, capture_start_frame, placement);
+            wait_clocks(20);
+            bus_read_word(CAP_STATUS, status);
+            $display("    stop at %0d: CAP_STATUS %h, %0d capture starts", placement, status,
+                     capture_starts - starts_before);
+
+            if (placement <= 0) begin
+                check(capture_starts == starts_before, $sformatf("stop at %0d: capture started", placement));
+                check(status[2:0] === 3'b001 && status[5] === 1'b1,
+                      $sformatf("stop at %0d: CAP_STATUS %h, expected armed and not running", placement, status));
+                expect_register(CAP_START_FRAME, previous_start);
+                expect_register(CAP_CTRL, 32'h0000_0141);
+
+                // second trigger, still armed with tuners 1 and 4
+                first_write   = write_index;
+                starts_before = capture_starts;
+                trigger_capture(20);
+                wait_start_frame();
+                wait_clocks(300);
+                check(capture_starts == starts_before + 1,
+                      $sformatf("stop at %0d: no capture from the second trigger", placement));
+                stop_capture(0, placement & 1);
+                wait_done(2000);
+                words_expected = 4 * (capture_last_index - 16 * capture_start_frame + 1);
+                expect_register(CAP_START_FRAME, capture_start_frame);
+                expect_register(CAP_WORDS, words_expected);
+                check_stored(1, 4, words_expected, 16 * capture_start_frame, first_write);
+            end else begin
+                check(capture_starts == starts_before + 1, $sformatf("stop at %0d: no capture start", placement));
+                wait_done(2000);
+                expect_register(CAP_START_FRAME, capture_start_frame);
+                expect_register(CAP_WORDS, 32'd0);
+            end
+            bus_read_word(CAP_STATUS, status);
+            check(status[4:0] === 5'b01000,
+                  $sformatf("stop at %0d: CAP_STATUS %h after done, expected stopped", placement, status));
+            expect_register(CAP_CTRL, 32'h0000_0041);
+        end
+        test_end();
+
+        // -------------------------------------------------------
+        test_begin("ctrl_write_at_start");
+
+        // CAP_CTRL from tuners 0 and 1 to tuners 3 and 4, armed, written
+        // from two clocks before to two clocks after the start clock. A
+        // write before that clock gives the capture its tuners and loses
+        // its arm bit to the start. From that clock on the write is taken
+        // after the start and arms the next capture with its tuners.
+        for (placement = -2; placement <= 2; placement = placement + 1) begin
+            bus_write_word(CAP_CTRL, 32'h0000_0110);
+            first_write   = write_index;
+            starts_before = capture_starts;
+            trigger_capture(20);
+            place_write(CAP_CTRL, 32'h0000_0143, capture_start_frame, placement);
+            wait_clocks(20);
+            check(capture_starts == starts_before + 1, $sformatf("write at %0d: no capture start", placement));
+            bus_read_word(CAP_STATUS, status);
+            $display("    write at %0d: CAP_STATUS %h in the capture", placement, status);
+            check(status[1:0] === (placement < 0 ? 2'b10 : 2'b11),
+                  $sformatf("write at %0d: CAP_STATUS %h in the capture", placement, status));
+            expect_register(CAP_CTRL, placement < 0 ? 32'h0000_0043 : 32'h0000_0143);
+            expect_register(CAP_START_FRAME, capture_start_frame);
+
+            wait_clocks(300);
+            stop_capture(0, 0);
+            wait_done(2000);
+            words_expected = 4 * (capture_last_index - 16 * capture_start_frame + 1);
+            expect_register(CAP_WORDS, words_expected);
+            if (placement < 0)
+                check_stored(3, 4, words_expected, 16 * capture_start_frame, first_write);
+            else
+                check_stored(0, 1, words_expected, 16 * capture_start_frame, first_write);
+            bus_read_word(CAP_STATUS, status);
+            check(status[4:0] === (placement < 0 ? 5'b01000 : 5'b01001),
+                  $sformatf("write at %0d: CAP_STATUS %h after done", placement, status));
+
+            // the next trigger starts a capture only when armed
+            first_write   = write_index;
+            starts_before = capture_starts;
+            trigger_capture(20);
+            wait_start_frame();
+            wait_clocks(300);
+            if (placement < 0) begin
+                check(capture_starts == starts_before,
+                      $sformatf("write at %0d: capture started without arm", placement));
+            end else begin
+                check(capture_starts == starts_before + 1,
+                      $sformatf("write at %0d: no capture from the next trigger", placement));
+                stop_capture(0, 1);
+                wait_done(2000);
+                words_expected = 4 * (capture_last_index - 16 * capture_start_frame + 1);
+                expect_register(CAP_START_FRAME, capture_start_frame);
+                expect_register(CAP_WORDS, words_expected);
+                check_stored(3, 4, words_expected, 16 * capture_start_frame, first_write);
+            end
+            bus_read_word(CAP_STATUS, status);
+            check(status[4:0] === 5'b01000,
+                  $sformatf("write at %0d: CAP_STATUS %h after the next trigger", placement, status));
+            expect_register(CAP_CTRL, 32'h0000_0043);
+        end
         test_end();
 
         // -------------------------------------------------------
