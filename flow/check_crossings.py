@@ -55,7 +55,8 @@ def place_and_route(folder, netlist, lpf, pre_place=(), env=None):
 
 
 def judge(folder):
-    result = subprocess.run([sys.executable, "flow/summarize_pnr.py", folder], capture_output=True, text=True)
+    result = subprocess.run([sys.executable, "flow/summarize_pnr.py", "--crossing-case", folder],
+                            capture_output=True, text=True)
     with open(os.path.join(folder, "summary.txt"), "w") as handle:
         handle.write(result.stdout + result.stderr)
     problems = [line.split("problem: ", 1)[1] for line in result.stdout.splitlines() if "problem: " in line]

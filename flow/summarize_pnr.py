@@ -168,7 +168,10 @@ def selftest(build):
 def main():
     if sys.argv[1:2] == ["--selftest"]:
         return selftest(sys.argv[2] if len(sys.argv) > 2 else tempfile.mkdtemp())
-    folder = sys.argv[1]
+    # A crossing test design has its own clocks and no bitstream, and its
+    # nextpnr status is checked by check_crossings.py.
+    design = "--crossing-case" not in sys.argv[1:]
+    folder = [a for a in sys.argv[1:] if not a.startswith("--")][0]
     problems = []
     log_path = os.path.join(folder, "nextpnr.log")
 
@@ -198,7 +201,7 @@ def main():
             print(f"  clock {clock:50s} {figures['achieved']:8.2f} MHz against {figures['constraint']:8.2f} MHz  {verdict}")
             if verdict != "met":
                 problems.append(f"clock {clock} missed")
-        for problem in check_clocks.report_problems(report):
+        for problem in check_clocks.report_problems(report) if design else []:
             print(f"  CLOCK CONSTRAINT: {problem}")
             problems.append(f"clock constraint: {problem}")
     else:
@@ -218,11 +221,11 @@ def main():
     # exit status of place, route and pack, and the bitstream
     status = read_text(folder, "pnr_status.txt")
     print(f"  place-and-route exit status: {status if status is not None else 'not recorded'}")
-    if status != "0":
+    if design and status != "0":
         problems.append(f"place and route ended with status {status}" if status is not None
                         else "no pnr_status.txt: the exit status of place and route is not recorded")
     bitstream = os.path.join(folder, "butwal_chan.bit")
-    if not os.path.exists(bitstream) or os.path.getsize(bitstream) == 0:
+    if design and (not os.path.exists(bitstream) or os.path.getsize(bitstream) == 0):
         problems.append("no bitstream")
 
     # post-route sections that crashed
