@@ -17,7 +17,7 @@ come from the first review and rows S1 to S3 from a second review of the
 fixed plan.
 Rows D1 to D6 are faults found after the plan review, while the units
 were built and tested. Rows C1 to C9 come from a review of the changes
-the units made to the plan. Rows E1 to E19 are faults found after that
+the units made to the plan. Rows E1 to E22 are faults found after that
 review in the RTL, the simulation models, the documents and the flow.
 Rows L1 to L6 come from a review of the release 1.0 corrections and the
 later change (the power and ingress report), made in the same way before
@@ -615,6 +615,40 @@ marked (planned) has not been written yet.
        interface and the model state the 128 F + 3 clock.
      - top-level ``report_hold_close``; tests/unit/report
        ``report_unit_hold_close`` and ``report_unit_k_edge``
+   * - E20
+     - A stop performed in the clock in which a capture starts was lost,
+       so the capture ran until the memory was full (CAP_CTRL 0x141,
+       trigger in frame F, stop taken at clock 128 (F + 1)). A CAP_CTRL
+       write taken in that clock lost its arm bit to the start, while the
+       start took the old tuners, so the next trigger was ignored.
+     - high
+     - Fixed. The start waits for no stop in its clock, so such a stop
+       cancels the trigger, and a CAP_CTRL write in that clock applies
+       wholly to the next capture (section 5.6 of the Interface document).
+     - top-level ``capture_start_clock``; tests/unit/capture
+       ``stop_at_start`` and ``ctrl_write_at_start``
+   * - E21
+     - The release summary could not fail a seed on hold. It looked for
+       "Hold time violation for clock", which nextpnr-ecp5 0.11 never
+       writes, and the release judged a seed by the summary alone, so a
+       nextpnr error, a failed post-route check or a missing bitstream
+       was not seen either.
+     - medium
+     - Fixed. The summary counts the 0.11 hold lines and every ERROR
+       line, and requires the exit status 0 of place, route and pack and
+       a bitstream. ``make release`` also requires ``make pnr`` to pass.
+     - ``flow/summarize_pnr.py --selftest`` in CI, which routes a case
+       with one hold violation and must fail it; ``make release``
+   * - E22
+     - No check tied the clock constraints to the required figures. A
+       slower clock written in ``flow/pin_plan.py`` and generated into the
+       LPF passed every check, and the release summary judged each clock
+       against the constraint in nextpnr's own report.
+     - medium
+     - Fixed. ``flow/check_clocks.py`` holds every FREQUENCY statement to
+       the clock table of section 11.2, and the release summary holds the
+       constraints of ``report.json`` to the same figures.
+     - ``flow/check_clocks.py --selftest`` in CI; planted fault F6
    * - L1
      - The report state could not fit the engine growth limit. Count,
        sum, running block sum, floor, peak and flags per channel with a
