@@ -1761,8 +1761,9 @@ The following are outside the analysis and are not checked by it.
 17.5 Commands and results
 -------------------------
 
-The commands below were run on the netlist of run 004 and the test
-designs of ``tests/cases/crossing``.
+The commands below were run on the netlist of run 004, the test designs
+of ``tests/cases/crossing`` and ``tests/cases/hold_violation``, and the
+committed constraints.
 
 =====================================================  =========================================================
 Command                                                Result
@@ -1774,6 +1775,10 @@ summary of the recorded run 004 seed 3                 fails on 18 rows without 
 rerun of seed 3, then ``flow/summarize_pnr.py``        fails on the core clock and 53 DSP clock findings
 seed 3 with ``flow/dsp_rules.py``, then the summary    fails on the core clock only
 ``flow/check_crossings.py --bitstream`` on both runs   0 of 136 multipliers differ from the netlist
+``python3 flow/summarize_pnr.py --selftest``           the hold case fails with 1 hold violation, 2 ERROR lines
+                                                       and nextpnr status 1, about 2 s
+``python3 flow/check_clocks.py --selftest``            the constraints pass, and an engine clock of 75 MHz, a
+                                                       dropped core clock and an unparsed statement fail
 =====================================================  =========================================================
 
 The self-test runs six small designs through the post-route pass and the
@@ -1788,6 +1793,15 @@ exception in the clock delay section left ``post_route_errors.json`` and
 failed the summary, and a changed clock select in a copied configuration
 failed the bitstream check. No multiplier was moved to another clock line
 in any floorplanned full run (runs 006 and 007).
+
+The summary of a full-design run also fails on any hold violation or
+ERROR line in the nextpnr log, on a non-zero exit status of place, route
+and pack, on a missing bitstream and on a clock constraint in
+``report.json`` that differs from section 11.2 by more than 0.1 %.
+``flow/check_clocks.py`` holds every FREQUENCY statement of the LPF to
+the same figures. The hold case launches from a clock taken through a LUT,
+which reaches its register about 3 ns before the global clock reaches the
+next one.
 
 17.6 Testbench assertions
 -------------------------
