@@ -408,6 +408,7 @@ module butwal_chan_top (
     wire [31:0] cap_bus_wdata;
     wire        cap_bus_write;
     wire        cap_bus_read;
+    wire        cap_bus_stop;
     wire [31:0] cap_bus_rdata;
     wire        cap_bus_done;
     wire        cap_bus_error;
@@ -483,6 +484,7 @@ module butwal_chan_top (
         .cap_bus_wdata   (cap_bus_wdata),
         .cap_bus_write   (cap_bus_write),
         .cap_bus_read    (cap_bus_read),
+        .cap_bus_stop    (cap_bus_stop),
         .cap_bus_rdata   (cap_bus_rdata),
         .cap_bus_done    (cap_bus_done),
         .cap_bus_error   (cap_bus_error),
@@ -557,6 +559,7 @@ module butwal_chan_top (
         .bus_wdata       (cap_bus_wdata),
         .bus_write       (cap_bus_write),
         .bus_read        (cap_bus_read),
+        .bus_stop        (cap_bus_stop),
         .bus_rdata       (cap_bus_rdata),
         .bus_done        (cap_bus_done),
         .bus_error       (cap_bus_error),

@@ -73,6 +73,7 @@ module host_regs #(
     output reg  [31:0]  cap_bus_wdata,
     output reg          cap_bus_write,
     output reg          cap_bus_read,
+    output reg          cap_bus_stop,
     input  wire [31:0]  cap_bus_rdata,
     input  wire         cap_bus_done,
     input  wire         cap_bus_error,
@@ -603,6 +604,7 @@ module host_regs #(
             cap_bus_wdata       <= 32'd0;
             cap_bus_write       <= 1'b0;
             cap_bus_read        <= 1'b0;
+            cap_bus_stop        <= 1'b0;
             report_read         <= 1'b0;
             report_write        <= 1'b0;
             shadow_write_ftw    <= 1'b0;
@@ -628,6 +630,7 @@ module host_regs #(
             stat_strobe         <= 1'b0;
             cap_bus_write       <= 1'b0;
             cap_bus_read        <= 1'b0;
+            cap_bus_stop        <= 1'b0;
             report_read         <= 1'b0;
             report_write        <= 1'b0;
             shadow_write_ftw    <= 1'b0;
@@ -729,6 +732,9 @@ module host_regs #(
                         cap_bus_wdata   <= wdata;
                         cap_bus_write   <= writing;
                         cap_bus_read    <= !writing;
+                        // The capture start waits on this decode, which is
+                        // taken here with the strobe to keep it off that path.
+                        cap_bus_stop    <= writing && address[7:0] == 8'h01 && wdata[1];
                     end else if (action == ACT_COMMIT) begin
                         // Refusals are known at once, so the error is reported before the
                         // copy ends. The copy takes the mask from the same clock as the

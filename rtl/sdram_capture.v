@@ -22,6 +22,7 @@ module sdram_capture #(
     input  wire [31:0] bus_wdata,
     input  wire        bus_write,
     input  wire        bus_read,
+    input  wire        bus_stop,
     output reg  [31:0] bus_rdata,
     output reg         bus_done,
     output reg         bus_error,
@@ -124,7 +125,7 @@ module sdram_capture #(
     wire       access       = bus_write | bus_read;
     wire [7:0] offset       = bus_address[7:0];
     wire       read_window  = offset == 8'h06 || offset[7];
-    wire       stop_command = bus_write && offset == 8'h01 && bus_wdata[1];
+    wire       stop_command = bus_stop;
 
     // A stop in the start clock cancels the trigger instead, and a CAP_CTRL
     // write in that clock is taken after the start, so neither is lost.

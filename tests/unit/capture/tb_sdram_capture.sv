@@ -96,6 +96,8 @@ module tb_sdram_capture;
     reg  [31:0] bus_wdata   = 32'd0;
     reg         bus_write   = 1'b0;
     reg         bus_read    = 1'b0;
+    // stop decode that host_regs registers with the strobe
+    wire        bus_stop    = bus_write && bus_address[7:0] == 8'h01 && bus_wdata[1];
     wire [31:0] bus_rdata;
     wire        bus_done;
     wire        bus_error;
@@ -143,6 +145,7 @@ module tb_sdram_capture;
         .bus_wdata       (bus_wdata),
         .bus_write       (bus_write),
         .bus_read        (bus_read),
+        .bus_stop        (bus_stop),
         .bus_rdata       (bus_rdata),
         .bus_done        (bus_done),
         .bus_error       (bus_error),
