@@ -626,7 +626,7 @@ marked (planned) has not been written yet.
        cancels the trigger, and a CAP_CTRL write in that clock applies
        wholly to the next capture (section 5.6 of the Interface document).
      - top-level ``capture_start_clock``; tests/unit/capture
-       ``stop_at_start`` and ``ctrl_write_at_start``
+       ``stop_at_start``, ``ctrl_write_at_start`` and ``trigger_at_start``
    * - E21
      - The release summary could not fail a seed on hold. It looked for
        "Hold time violation for clock", which nextpnr-ecp5 0.11 never

@@ -541,7 +541,7 @@ trigger and the start cancels the trigger and leaves the capture armed.
 The armed bit clears when the capture starts. In the clock in which a
 capture starts, a stop still cancels the trigger, and a ``CAP_CTRL`` write
 is taken after the start, so its tuners and arm bit apply to the next
-capture. A write of 3 to ``CAP_COMMAND`` takes each bit on the state
+capture. A trigger in that clock has no further effect. A write of 3 to ``CAP_COMMAND`` takes each bit on the state
 before the write: an armed, idle capture is triggered and the stop does
 nothing, a trigger that waits for its start is cancelled, and a running
 capture stops. A capture that stops with

@@ -1159,6 +1159,37 @@ module tb_sdram_capture;
         test_end();
 
         // -------------------------------------------------------
+        test_begin("trigger_at_start");
+
+        // A second trigger from two clocks before to two clocks after the
+        // start clock. It has no further effect: one capture starts, the
+        // arm bit clears, and no capture follows the stop.
+        for (placement = -2; placement <= 2; placement = placement + 1) begin
+            bus_write_word(CAP_CTRL, 32'h0000_0141);
+            first_write   = write_index;
+            starts_before = capture_starts;
+            trigger_capture(20);
+            place_write(CAP_COMMAND, 32'd1, capture_start_frame, placement);
+            wait_clocks(300);
+            check(capture_starts == starts_before + 1,
+                  $sformatf("trigger at %0d: %0d capture starts, one expected", placement,
+                            capture_starts - starts_before));
+            expect_register(CAP_CTRL, 32'h0000_0041);
+            stop_capture(0, 0);
+            wait_done(2000);
+            words_expected = 4 * (capture_last_index - 16 * capture_start_frame + 1);
+            expect_register(CAP_WORDS, words_expected);
+            check_stored(1, 4, words_expected, 16 * capture_start_frame, first_write);
+            wait_clocks(300);
+            check(capture_starts == starts_before + 1,
+                  $sformatf("trigger at %0d: a capture started after the stop", placement));
+            bus_read_word(CAP_STATUS, status);
+            check(status[4:0] === 5'b01000,
+                  $sformatf("trigger at %0d: CAP_STATUS %h after done, expected stopped", placement, status));
+        end
+        test_end();
+
+        // -------------------------------------------------------
         test_begin("ctrl_write_at_start");
 
         // CAP_CTRL from tuners 0 and 1 to tuners 3 and 4, armed, written
