@@ -3,6 +3,7 @@
 # planted_faults.py    Draw and run the planted-fault table
 # ---------------------------------------------------------------
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -152,7 +153,7 @@ def checks_for(row, build, main_build):
 
 
 # Named rows run whatever their status, which shows why a row was marked.
-def run(build, main_build, named=None):
+def run(build, main_build, named=None, jobs=1):
     if named:
         rows = [r for r in read_table() if r["id"] in named]
         missing = sorted(set(named) - {r["id"] for r in rows})
@@ -167,44 +168,46 @@ def run(build, main_build, named=None):
     # the tree as it stands, with files not yet added but not ignored
     files = subprocess.run(["git", "ls-files", "--cached", "--others", "--exclude-standard"],
                            capture_output=True, text=True, check=True).stdout.split()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        verdicts = list(pool.map(lambda row: run_row(row, files, build, main_build), rows))
     survived = 0
-    for row in rows:
-        tree = os.path.abspath(os.path.join(build, row["id"]))
-        shutil.rmtree(tree, ignore_errors=True)
-        for name in files:
-            if os.path.isfile(name):
-                os.makedirs(os.path.join(tree, os.path.dirname(name)), exist_ok=True)
-                shutil.copy2(name, os.path.join(tree, name))
-        # the clean copy must pass lint, or a catch below means nothing
-        with open(os.path.join(tree, "check.log"), "w") as log:
-            if subprocess.run(["sh", "flow/lint.sh", os.path.join(tree, "build", "baseline")], cwd=tree,
-                              stdout=log, stderr=subprocess.STDOUT).returncode:
-                print(f"{row['id']}: the copy without the fault fails lint, see {tree}/check.log")
-                survived += 1
-                continue
-        if not plant(row, tree):
-            print(f"{row['id']}: line not found in {row['file']}, fault cannot be planted")
-            survived += 1
-            continue
-        caught = None
-        # a check that runs past its limit has failed, like any other
-        for command in checks_for(row, os.path.join(tree, "build"), main_build):
-            with open(os.path.join(tree, "check.log"), "a") as log:
-                try:
-                    code = subprocess.run(command, cwd=tree, stdout=log, stderr=subprocess.STDOUT,
-                                          timeout=CHECK_SECONDS).returncode
-                except subprocess.TimeoutExpired:
-                    code = "timed out"
-                if code:
-                    caught = " ".join(command[:4]) + (" (timed out)" if code == "timed out" else "")
-                    break
-        if caught:
-            print(f"{row['id']}: caught by {caught} ({row['file']} {row['operator']})")
-        else:
-            print(f"{row['id']}: SURVIVED ({row['file']}:{row['line']} {row['operator']})")
-            survived += 1
+    for line, caught in verdicts:
+        print(line)
+        survived += 0 if caught else 1
     print(f"planted faults: {len(rows) - survived} caught, {survived} survived")
     return 1 if survived else 0
+
+
+# One row in a copy of its own, returning its report line and whether a
+# check caught the fault.
+def run_row(row, files, build, main_build):
+    tree = os.path.abspath(os.path.join(build, row["id"]))
+    shutil.rmtree(tree, ignore_errors=True)
+    for name in files:
+        if os.path.isfile(name):
+            os.makedirs(os.path.join(tree, os.path.dirname(name)), exist_ok=True)
+            shutil.copy2(name, os.path.join(tree, name))
+
+    # the clean copy must pass lint, or a catch below means nothing
+    with open(os.path.join(tree, "check.log"), "w") as log:
+        if subprocess.run(["sh", "flow/lint.sh", os.path.join(tree, "build", "baseline")], cwd=tree,
+                          stdout=log, stderr=subprocess.STDOUT).returncode:
+            return f"{row['id']}: the copy without the fault fails lint, see {tree}/check.log", False
+    if not plant(row, tree):
+        return f"{row['id']}: line not found in {row['file']}, fault cannot be planted", False
+
+    # a check that runs past its limit has failed, like any other
+    for command in checks_for(row, os.path.join(tree, "build"), main_build):
+        with open(os.path.join(tree, "check.log"), "a") as log:
+            try:
+                code = subprocess.run(command, cwd=tree, stdout=log, stderr=subprocess.STDOUT,
+                                      timeout=CHECK_SECONDS).returncode
+            except subprocess.TimeoutExpired:
+                code = "timed out"
+        if code:
+            caught = " ".join(command[:4]) + (" (timed out)" if code == "timed out" else "")
+            return f"{row['id']}: caught by {caught} ({row['file']} {row['operator']})", True
+    return f"{row['id']}: SURVIVED ({row['file']}:{row['line']} {row['operator']})", False
 
 
 def main():
@@ -216,11 +219,12 @@ def main():
     parser.add_argument("--build", default="build/faults")
     parser.add_argument("--main-build", default="build")
     parser.add_argument("--rows", nargs="+", help="run only these rows, by id")
+    parser.add_argument("--jobs", type=int, default=1, help="rows run side by side")
     args = parser.parse_args()
     if args.draw:
         draw(args.draw, args.constraint, args.files, args.operator)
         return 0
-    return run(args.build, os.path.abspath(args.main_build), args.rows)
+    return run(args.build, os.path.abspath(args.main_build), args.rows, args.jobs)
 
 
 if __name__ == "__main__":

@@ -7,6 +7,7 @@ import os
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 TOOLS = ["yosys", "nextpnr-ecp5", "ecppack", "verilator", "iverilog", "vvp"]
@@ -30,8 +31,16 @@ def checks(build):
         ("pack",        ["make", "--no-print-directory", f"BUILD={build}", "pack"]),
         ("crossings",   [sys.executable, "flow/check_crossings.py", "--selftest", "--build", f"{build}/crossings"]),
         ("faults",      [sys.executable, "flow/planted_faults.py", "--build", f"{build}/faults",
-                         "--main-build", build]),
+                         "--main-build", build, "--jobs", "3"]),
     ]
+
+
+# The simulations and the synthesis side run side by side after the quick
+# checks, each lane in its own order, because neither needs the other.
+LANES = [
+    ["unit", "testbench", "fourstate"],
+    ["synthesis", "growth", "pack", "crossings", "faults"],
+]
 
 
 def known_misses():
@@ -66,13 +75,13 @@ def main():
     os.makedirs(logs, exist_ok=True)
     misses = known_misses()
     passed, failed, missed = [], [], []
+    printing = threading.Lock()
 
-    for name, command in checks(args.build):
-        if args.only and name not in args.only:
-            continue
+    def run_check(name, command):
         start = time.time()
         if command is None:
-            ok = tools_present()
+            with printing:
+                ok = tools_present()
         else:
             with open(os.path.join(logs, f"{name}.log"), "w") as log:
                 result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
@@ -80,20 +89,45 @@ def main():
         seconds = time.time() - start
 
         # a listed miss is reported, never counted as a pass
-        if ok:
-            verdict = "pass"
-            passed.append(name)
-        elif name in misses:
-            verdict = "known miss"
-            missed.append(name)
-        else:
-            verdict = "FAIL"
+        with printing:
+            if ok:
+                verdict = "pass"
+                passed.append(name)
+            elif name in misses:
+                verdict = "known miss"
+                missed.append(name)
+            else:
+                verdict = "FAIL"
+                failed.append(name)
+            print(f"{name:14s} {verdict:10s} {seconds:7.1f} s", flush=True)
+            if not ok and command is not None:
+                with open(os.path.join(logs, f"{name}.log")) as log:
+                    tail = log.readlines()[-25:]
+                sys.stdout.write("".join("    " + line for line in tail))
+
+    chosen = [(n, c) for n, c in checks(args.build) if not args.only or n in args.only]
+    laned = {name for lane in LANES for name in lane}
+    commands = dict(chosen)
+    for name, command in chosen:
+        if name in laned:
+            break
+        run_check(name, command)
+    lanes = [threading.Thread(target=lambda lane=lane: [run_check(n, commands[n]) for n in lane if n in commands])
+             for lane in LANES]
+    for lane in lanes:
+        lane.start()
+    for lane in lanes:
+        lane.join()
+    started = {name for lane in LANES for name in lane}
+    for name, command in chosen:
+        if name not in started and name not in passed + failed + missed:
+            run_check(name, command)
+
+    # a check that a lane could not start has failed
+    for name, _ in chosen:
+        if name not in passed + failed + missed:
+            print(f"{name:14s} {'FAIL':10s}    did not run")
             failed.append(name)
-        print(f"{name:14s} {verdict:10s} {seconds:7.1f} s", flush=True)
-        if not ok and command is not None:
-            with open(os.path.join(logs, f"{name}.log")) as log:
-                tail = log.readlines()[-25:]
-            sys.stdout.write("".join("    " + line for line in tail))
 
     for name in missed:
         print(f"known miss: {name}: {misses[name]}")

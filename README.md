@@ -40,14 +40,19 @@ committed files.
 
 Test command: `make test`
 
-`make test` runs the CI checks in order and ends with a count of passed
-and failed checks: tool presence, lint, model tests, generated files
-(coefficients, the LPF and every top-level case) against their
-generators, the pins against release 1.0, the unit testbenches, the
+`make test` runs the CI checks and ends with a count of passed and
+failed checks. The quick checks come first: tool presence, lint, model
+tests, generated files (coefficients, the LPF and every top-level case)
+against their generators, the pins against release 1.0, the clock
+constraints against the clock table of the specification
+(`flow/check_clocks.py`) and the release summary's self-test on a routed
+case with one hold violation (`flow/summarize_pnr.py --selftest`). Two
+lanes then run side by side. One runs the unit testbenches, the
 top-level testbench cases (four at a time, with the crossing protocol
-checks), the four-state Icarus run, synthesis of the whole design, the
-engine growth limit, packing for the device with the pin check, the
-crossing check's self-test and the planted faults. `.ci/run` installs what the checks use and calls the command
+checks) and the four-state Icarus run. The other runs synthesis of the
+whole design, the engine growth limit, packing for the device with the
+pin check, the crossing check's self-test and the planted faults (three
+rows at a time). `.ci/run` installs what the checks use and calls the command
 above. The tools are yosys, nextpnr-ecp5 with ecppack, Verilator, Icarus
 Verilog and Python 3 with NumPy, SciPy and pytest; rumur is needed only
 for `make model`.
@@ -60,48 +65,60 @@ Outside CI:
 | `make coef`, `make masks` | filter design and the mask report |
 | `make ooc` | tuner, channel engine and report unit alone, out of context, two seeds each |
 | `make pnr SEED=n` | full-size place and route of one seed with the floorplan, crossings, DSP clock check, worst paths, I/O pin delays and a placement picture |
-| `make release` | the committed seed (3) and seeds 1, 2 and 4 side by side, judged by `flow/summarize_pnr.py`; a seed still running after 90 minutes is stopped and reported as not routed |
+| `make release` | the committed seed (3) and seeds 1, 2 and 4 side by side; a seed is clean when `make pnr` passes and `flow/summarize_pnr.py` finds no missed clock, hold violation, ERROR line, crossing or DSP fault, wrong clock constraint, non-zero place-and-route status or missing bitstream; a seed still running after 90 minutes is stopped and reported as not routed |
 | `make tb-full` | full-length cases, the report unit's long cases, the four-state Icarus run and the netlist smoke run on both block RAM rules |
 | `sh tests/run_tb.sh --full capture_full` | capture of the whole 2^24-word memory, about 3 hours |
 | `make coverage` | line coverage of `rtl/` from the CI cases |
 | `make crossings` | crossing check self-test, the DSP block experiment and the planted crossing misuses of `tests/crossing_faults.py` |
 | `make results` | every result above from committed files |
+| `flow/congestion.py`, `flow/congestion_dump.py` | wire demand map and router search per net of a placed seed, by hand with `--debug-router` (design review E17); used on the netlists of release 1.1 and of commit 34c06f4 (run 013), and no target or check calls them |
+
+The layout is made by `make release` alone: no ECO, hand edit of the
+routed design or patch of a netlist is used, and none is kept.
 
 ## Status
 
 Release 1.2 of the image: release 1.1 with the capture drain, the
 unanswered status read, the report's close clock and the ODDRX2F timing
 of the Lattice library corrected, the report and engine paths shortened,
-and the QSPI turnaround and ring margin restated. The full-size figures
-below come from run 013 (`runs/013-release-1-2.md`), made from a clean
-checkout of commit 34c06f4. The landed commit keeps that commit's RTL, constraints and flow and adds records and documents. Release 1.2 is not closed: the committed seed 3 did not finish routing in run 013 (known issue 1). Every top-level case, unit testbench and protocol model named here passes; what is not met or not yet run is in the known issues. CI (`make test`) passed 13 of 13 checks at 34c06f4 in 1,397 s on a machine also running the release.
+the QSPI turnaround and ring margin restated, and a stop or `CAP_CTRL`
+write taken in a capture's start clock made to act wholly before or
+after the start. The release summary fails a seed on a hold violation,
+an ERROR line, a non-zero place-and-route status, a missing bitstream or
+a clock constraint other than the specification's. The full-size figures
+below come from run 015 (`runs/015-release-1-2.md`), made from a clean
+checkout of commit 3dea5e1. The landed commit keeps that commit's RTL,
+constraints, flow and tests and adds records and documents. Every seed
+of run 015 is clean, so release 1.2 is closed. Every top-level case,
+unit testbench and protocol model named here passes; what is not met or
+not yet run is in the known issues. CI (`make test`) passed CI_FIGURE.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
 | Tuner mask: ripple 0.2 dB, rejection 70 dB | 0.085 dB, 71.48 dB | `make masks` | met |
 | Channel masks: ripple 0.1 dB, rejection 60 dB | A 0.095 / 60.40, B 0.091 / 60.80, C 0.088 / 61.02 dB | `make masks` | met |
-| Every link word equal to the model at full load | 40 CI cases; 2,017 and 2,028 full-load frames of all 24 channels, mixed and class A, every word equal; 25,181,856 channel words over 262,311 frames of `capture_full` | `make test`, `make tb-full`, `capture_full` (run 013) | met |
-| Link payload and capture rate | 1.750 Gb/s mixed and 3.000 Gb/s class A of 5.0; capture 1.001 Gb/s, 2,848 words read back equal; the whole memory of 16,777,216 words filled at full rate, its first 514 and last 512 words read back equal | `make tb-full`, `capture_full` (run 013) | met |
+| Every link word equal to the model at full load | 41 CI cases; 2,017 and 2,028 full-load frames of all 24 channels, mixed and class A, every word equal; 25,181,856 channel words over 262,311 frames of `capture_full` at ab7061f | `make test`, `make tb-full` (run 015), `capture_full` (run 013) | met |
+| Link payload and capture rate | 1.750 Gb/s mixed and 3.000 Gb/s class A of 5.0; capture 1.001 Gb/s, 2,848 words read back equal; the whole memory of 16,777,216 words filled at full rate, its first 514 and last 512 words read back equal | `make tb-full` (run 015), `capture_full` (run 013) | met |
 | Latency from ADC pin to link pin fixed per class | class A 3084.3 to 3087.7 ns, B 2828.3 to 2831.7 ns, C 2316.3 to 2319.7 ns at four DCO phases, the same after an engine, link, port and core reset, a lost-clock return, a slow drift and a retune, on the Lattice library ODDRX2F timing (known issue 3) | `latency`, `latency_phases`, `drift_window`, `drift_restart` | met in simulation |
 | Each domain reset alone, with an access in its first clock | all domains, no port accepts a transfer while its logic is in reset; the report registers stay readable | `reset_release`, `core_reset_host`, `engine_release_commit`, `report_reset_access` | met in simulation |
 | Same pins as release 1.0 | 73 ports, every LOCATE and IOBUF line equal to release 1.0 and to the pin and bank plan | `flow/check_pin_lock.py`, in CI | met |
-| Full design meets every clock and hold on the committed seed and one other | seed 2: core 127.68 MHz, engine 104.68 MHz; seed 4: 131.63, 105.70 MHz; the committed seed 3 and seed 1 did not finish routing (known issue 1); hold clean and ADC, phase and reference clocks met on the routed seeds | `make release` (run 013) | not met |
-| Every seed clean, the committed seed with 0.3 ns of slack | seeds 2 and 4 clean with 0.07 and 0.40 ns of core slack; seeds 3 and 1 not routed | `make release` (run 013) | not met |
-| Each unit a third faster than its clock out of context | tuner 190.77 and 191.46 MHz against 167; channel engine 138.31 and 138.73 MHz against 125; report unit 190.77 and 198.14 MHz against 167; ADC port harness 191.79 MHz against 167; the host register pair misses 167 MHz on seeds 1 to 3 (166.03, 162.05 and 160.18 MHz, known issue 1) | `make ooc`, unit `timing` targets (run 013) | met except the host register pair |
+| Full design meets every clock and hold on the committed seed and one other | committed seed 3: core 141.22 MHz, engine 106.53 MHz; seed 1: 131.86, 106.56 MHz; seed 2: 126.76, 110.40 MHz; seed 4: 134.37, 99.20 MHz; 0 hold violations, 0 ERROR lines, status 0 and a bitstream on every seed; ADC, phase and reference clocks met | `make release` (run 015) | met |
+| Every seed clean, the committed seed with 0.3 ns of slack | all four seeds clean; core slack 0.90 ns on seed 3, 0.35, 0.01 and 0.56 ns on seeds 1, 2 and 4 | `make release` (run 015) | met |
+| Each unit a third faster than its clock out of context | tuner 190.77 and 191.46 MHz against 167; channel engine 138.31 and 138.73 MHz against 125; report unit 190.77 and 198.14 MHz against 167; ADC port harness 191.79 MHz against 167; host register pair 178.00, 173.28 and 174.79 MHz against 167 on seeds 1 to 3 (known issue 1) | `make ooc`, unit `timing` targets (runs 013 and 015) | met |
 | Engine growth under a tenth | LUT4 108.9 %, CCU2C 104.4 %, LUT RAM 109.3 %, flip-flops 108.5 %, block RAM 100 %, multipliers 104.5 % of the release 1.0 engine | `flow/check_engine_growth.py`, in CI | met |
-| No DSP block holds two clocks | 0 of 140 multipliers moved or off their netlist clock on seeds 2 and 4 | `flow/check_crossings.py --bitstream` (run 013) | met |
-| Every crossing named and bounded | 85 rows in 11 mechanisms on seeds 2 and 4, all within their bounds (specification, section 11.3); protocol checks on every mechanism in simulation, 21 planted misuses caught | `flow/summarize_pnr.py` (run 013), `make crossings` | met |
-| Line coverage of the RTL, at least 90 % | 96.1 % (3,021 of 3,145 lines) | `make coverage` (run 013) | met |
-| Netlist smoke run | `full_class_a` on the synthesized netlist with the DP16KD model on the yosys rule, 15 of 15 checks and every link word equal; on the nextpnr rule no valid channel word (listed miss, known issue 4) | `tests/run_tb.sh --netlist` (run 013) | met on the yosys rule |
+| No DSP block holds two clocks | 0 of 140 multipliers moved or off their netlist clock on all four seeds | `flow/check_crossings.py --bitstream` (run 015) | met |
+| Every crossing named and bounded | 85 rows in 11 mechanisms on all four seeds, all within their bounds (specification, section 11.3); protocol checks on every mechanism in simulation, 21 planted misuses caught | `flow/summarize_pnr.py`, `make crossings` (run 015) | met |
+| Line coverage of the RTL, at least 90 % | 96.1 % (3,027 of 3,151 lines) | `make coverage` (run 015) | met |
+| Netlist smoke run | `full_class_a` on the synthesized netlist with the DP16KD model on the yosys rule, 15 of 15 checks and every link word equal; on the nextpnr rule no valid channel word (listed miss, known issue 4) | `tests/run_tb.sh --netlist` (run 015) | met on the yosys rule |
 | No unknown control output after reset (four-state) | passes, in CI | `tests/run_tb.sh --icarus` | met |
-| Power and ingress report equal to the model | 9 CI and 2 full-length top-level cases read every channel over QSPI and match the model; 6 report unit cases reach the sequence wrap, `REPORT_DROPPED` and `REPORT_ERRORS` saturation, late records and k = 16 with the 2^49 sum | `make test`, `make tb-full` (run 013) | met |
+| Power and ingress report equal to the model | 9 CI and 2 full-length top-level cases read every channel over QSPI and match the model; 6 report unit cases reach the sequence wrap, `REPORT_DROPPED` and `REPORT_ERRORS` saturation, late records and k = 16 with the 2^49 sum | `make test`, `make tb-full` (run 015) | met |
 | Protocol models | hand-off 4,027,692 states with the status read time-outs and 3,042,460 with the core datapath reset, pipeline 1,780,488 and pipeline with the report unit 44,292, each under five minutes; 17 seeded faults caught | `make model` (run 013) | met |
-| Planted faults caught by CI | 9 active rows of 14, all caught: tuner CIC condition, host offer wait, SDRAM ball, engine clock FREQUENCY, slot reader group offset, context manager reset and three in the report unit; two rows equivalent and three that do not build, kept in the table | `flow/planted_faults.py` in `make test` | met |
+| Planted faults caught by CI | 9 active rows of 14, all caught: tuner CIC condition, host offer wait, SDRAM ball, engine clock FREQUENCY (by `flow/check_clocks.py`), slot reader group offset, context manager reset and three in the report unit; two rows equivalent and three that do not build, kept in the table | `flow/planted_faults.py` in `make test` | met |
 
-Synthesis of the whole design (`synth_ecp5 -nowidelut`) gives 26,128
-LUT4 and 8,973 CCU2C (44,074 LUTs with the carry chains), 623 LUT-RAM
-cells, 51,406 flip-flops, 94 DP16KD and 140 MULT18X18D; placed, that is
-51,019 TRELLIS_COMB and 51,336 TRELLIS_FF of 83,640 (run 013). The
+Synthesis of the whole design (`synth_ecp5 -nowidelut`) gives 26,108
+LUT4 and 8,973 CCU2C (44,054 LUTs with the carry chains), 623 LUT-RAM
+cells, 51,407 flip-flops, 94 DP16KD and 140 MULT18X18D; placed, that is
+50,999 TRELLIS_COMB and 51,337 TRELLIS_FF of 83,640 (run 015). The
 requirements estimate 47,800 LUTs, 116 block RAMs and 108 multipliers;
 the masks raise the multipliers to 136 (specification, section 5) and
 the report's squares to 140.
@@ -110,22 +127,20 @@ the report's squares to 140.
 
 Every miss, open finding and part not yet run, with its reason.
 
-1. Release 1.2 is not closed. In run 013 (commit 34c06f4) seeds 2
-   and 4 met every clock and hold (core 127.68 and 131.63 MHz, engine
-   104.68 and 105.70 MHz), while the committed seed 3 and seed 1 had
-   not finished routing about an hour into the run; router1 took 743 s
-   and 1,005 s for single batches of 1,000 arcs near the end (19,593 and
-   61 queued), a stall like the one of design review E17 on a net not
-   identified. Four full-size trials before it missed on the paths of
-   design review E18, each fixed in turn (run 013). The best committed
-   seed of release 1.2 RTL is trial 1's seed 3, 128.21 and 98.02 MHz
-   with 0.10 ns of core slack against the bar of 0.3 ns. The engine
-   reset is still one register driving 1,641 pins across the die
-   (E17); a copy per engine routed every seed of the release 1.1 design
-   but moved its placement off timing, and router2 diverged. The host
-   register pair misses 167 MHz out of context on seeds 1 to 3 (166.03,
-   162.05 and 160.18 MHz) on its address decode into the tuner shadow
-   registers; it closes at the 125 MHz of the full design.
+1. The timing margin is thin on some seeds. In run 015 every seed met
+   every clock and hold, but seed 2 kept 0.01 ns of core slack on the
+   tuner-bus FIFO write (three levels from the send tuner select into
+   the LUT RAM write data), and the placement of every seed moved with
+   each RTL change of runs 013 to 015, so a later change can make a
+   seed miss again. The engine reset is still one register driving
+   1,641 pins across the die (design review E17). Runs 014 and 015
+   routed every seed in 1,572 to 2,623 s of router1, without the stalls
+   of run 013, whose cause was not identified. The host register pair
+   meets 167 MHz out of context since the stop register of the capture
+   bus was added (178.00, 173.28 and 174.79 MHz), while the same flow on
+   the earlier `host_regs` still gives 166.03, 162.05 and 160.18 MHz; its
+   limiting path is the same address decode into the tuner registers,
+   so that margin is a placement outcome.
 2. The SDRAM read data cannot be captured on the 60-degree phase clock
    as the plan intended (design review L5). An ECP5 I/O cell has one
    clock for its input, output and tristate registers, so the DQ input
@@ -232,9 +247,10 @@ Every miss, open finding and part not yet run, with its reason.
     rate, and 25,181,856 channel words of 262,311 streamed frames matched
     the model. Only the first 514 and the last 512 captured words are
     read back, because a read-back of all 2^24 words over QSPI would
-    take many hours of simulation. Later commits change the engine,
-    report unit and ADC port, not the capture, link or SDRAM RTL, and the
-    case was not run again on them.
+    take many hours of simulation. Later commits changed the engine,
+    report unit and ADC port and the capture start (a stop or `CAP_CTRL`
+    write in the start clock, and the stop decode in `host_regs`), and
+    the case was not run again on them.
 16. The testbench crossing checks leave the ODDRX2F row without a check
     and do not check the nibbles the QSPI slave drives back, and the
     retiming margin was measured exactly at its 2.5 ns bound.
@@ -271,3 +287,17 @@ Every miss, open finding and part not yet run, with its reason.
     report unit testbench stops at its 120 s limit, and yosys runs out of
     memory unrolling it, so it does not build. Both stay listed, and F14
     (the lost-record count condition inverted) was drawn in place of F13.
+21. The run records of runs 003 to 013 call seeds hold clean from a
+    summary that looked for "Hold time violation for clock", which
+    nextpnr-ecp5 0.11 never writes (design review E21). Their logs are
+    not kept, so those statements cannot be checked again. nextpnr exits
+    with status 1 on a hold violation and `flow/pnr.sh` packed a
+    bitstream only after status 0, so a seed of those runs with a
+    bitstream had none. Runs 014 and 015 count hold with the mended
+    summary.
+22. The commit groups of datapath section 7 were measured in steps of
+    four core clocks in one full-length case (`retune_offsets` of
+    `make tb-full` at 183a76a, read by `tests/commit_groups.py`), so the
+    group of a commit taken in the three clocks between two rows is not
+    stated, and no case checks the table.
+23. CI_TIME_ITEM
