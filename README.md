@@ -26,7 +26,7 @@ an SDR SDRAM captures two tuner streams.
 
 On a clean checkout, with the tools of the next section installed:
 
-    make test                 # the CI checks, about 20 to 25 minutes
+    make test                 # the CI checks, about 15 minutes
     make synth pack           # netlist and bitstream of the full design
     make pnr SEED=3           # one full-size place and route, about 40 minutes
     make release              # the committed seed and three others side by side
@@ -88,10 +88,12 @@ an ERROR line, a non-zero place-and-route status, a missing bitstream or
 a clock constraint other than the specification's. The full-size figures
 below come from run 015 (`runs/015-release-1-2.md`), made from a clean
 checkout of commit 3dea5e1. The landed commit keeps that commit's RTL,
-constraints, flow and tests and adds records and documents. Every seed
+constraints and place-and-route flow. Later commits add the unit case
+`trigger_at_start`, run the CI checks in two lanes side by side, and add
+records and documents. Every seed
 of run 015 is clean, so release 1.2 is closed. Every top-level case,
 unit testbench and protocol model named here passes; what is not met or
-not yet run is in the known issues. CI (`make test`) passed CI_FIGURE.
+not yet run is in the known issues. CI (`make test`) passed 15 of 15 checks at e75e6db in 869 s, with its two lanes side by side, on an otherwise idle machine.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
@@ -300,4 +302,3 @@ Every miss, open finding and part not yet run, with its reason.
     `make tb-full` at 183a76a, read by `tests/commit_groups.py`), so the
     group of a commit taken in the three clocks between two rows is not
     stated, and no case checks the table.
-23. CI_TIME_ITEM
