@@ -652,6 +652,16 @@ module tb_sdram_capture;
     integer    offset;
     integer    other_bank;
     integer    words_expected;
+
+    // Wait for done, then compare the words of the capture that started in
+    // capture_start_frame and took outputs up to capture_last_index.
+    task automatic check_capture(input integer first, input integer second, input integer first_write);
+        wait_done(2000);
+        words_expected = 4 * (capture_last_index - 16 * capture_start_frame + 1);
+        expect_register(CAP_START_FRAME, capture_start_frame);
+        expect_register(CAP_WORDS, words_expected);
+        check_stored(first, second, words_expected, 16 * capture_start_frame, first_write);
+    endtask
     integer    first_write;
     integer    violations_before;
     integer    refreshes_before;
@@ -1140,11 +1150,7 @@ module tb_sdram_capture;
                 check(capture_starts == starts_before + 1,
                       $sformatf("stop at %0d: no capture from the second trigger", placement));
                 stop_capture(0, placement & 1);
-                wait_done(2000);
-                words_expected = 4 * (capture_last_index - 16 * capture_start_frame + 1);
-                expect_register(CAP_START_FRAME, capture_start_frame);
-                expect_register(CAP_WORDS, words_expected);
-                check_stored(1, 4, words_expected, 16 * capture_start_frame, first_write);
+                check_capture(1, 4, first_write);
             end else begin
                 check(capture_starts == starts_before + 1, $sformatf("stop at %0d: no capture start", placement));
                 wait_done(2000);
@@ -1176,10 +1182,7 @@ module tb_sdram_capture;
                             capture_starts - starts_before));
             expect_register(CAP_CTRL, 32'h0000_0041);
             stop_capture(0, 0);
-            wait_done(2000);
-            words_expected = 4 * (capture_last_index - 16 * capture_start_frame + 1);
-            expect_register(CAP_WORDS, words_expected);
-            check_stored(1, 4, words_expected, 16 * capture_start_frame, first_write);
+            check_capture(1, 4, first_write);
             wait_clocks(300);
             check(capture_starts == starts_before + 1,
                   $sformatf("trigger at %0d: a capture started after the stop", placement));
@@ -1214,13 +1217,10 @@ module tb_sdram_capture;
 
             wait_clocks(300);
             stop_capture(0, 0);
-            wait_done(2000);
-            words_expected = 4 * (capture_last_index - 16 * capture_start_frame + 1);
-            expect_register(CAP_WORDS, words_expected);
             if (placement < 0)
-                check_stored(3, 4, words_expected, 16 * capture_start_frame, first_write);
+                check_capture(3, 4, first_write);
             else
-                check_stored(0, 1, words_expected, 16 * capture_start_frame, first_write);
+                check_capture(0, 1, first_write);
             bus_read_word(CAP_STATUS, status);
             check(status[4:0] === (placement < 0 ? 5'b01000 : 5'b01001),
                   $sformatf("write at %0d: CAP_STATUS %h after done", placement, status));
@@ -1238,11 +1238,7 @@ module tb_sdram_capture;
                 check(capture_starts == starts_before + 1,
                       $sformatf("write at %0d: no capture from the next trigger", placement));
                 stop_capture(0, 1);
-                wait_done(2000);
-                words_expected = 4 * (capture_last_index - 16 * capture_start_frame + 1);
-                expect_register(CAP_START_FRAME, capture_start_frame);
-                expect_register(CAP_WORDS, words_expected);
-                check_stored(3, 4, words_expected, 16 * capture_start_frame, first_write);
+                check_capture(3, 4, first_write);
             end
             bus_read_word(CAP_STATUS, status);
             check(status[4:0] === 5'b01000,
