@@ -87,7 +87,8 @@ after the start. The release summary fails a seed on a hold violation,
 an ERROR line, a non-zero place-and-route status, a missing bitstream or
 a clock constraint other than the specification's. The full-size figures
 below come from run 015 (`runs/015-release-1-2.md`), made from a clean
-checkout of commit 3dea5e1. The landed commit keeps that commit's RTL,
+checkout of commit 3dea5e1, whose tree is that of 0bc9eb7 on main less
+the run 014 record. The landed commit keeps that commit's RTL,
 constraints and place-and-route flow. Later commits add the unit case
 `trigger_at_start`, run the CI checks in two lanes side by side, and add
 records and documents. Every seed

@@ -1,7 +1,8 @@
 # 015 Release 1.2 at commit 3dea5e1
 
-`make release` was run from a clean checkout of commit 3dea5e1, which
-adds one change to run 014: `host_regs` registers the capture stop
+`make release` was run from a clean checkout of commit 3dea5e1, whose
+tree is that of commit 0bc9eb7 on main less the run 014 record. It adds
+one change to run 014: `host_regs` registers the capture stop
 decode with the bus strobe, so the capture start condition takes one
 registered bit instead of a six-level decode of the bus address and
 data. The release checks are those of run 014 (hold and ERROR lines,
