@@ -254,25 +254,15 @@ reload of every channel after an engine reset requested through
 ``RESET``. The engine reset of a core reset reloads no channel, so every
 count reads 0 until the channel's first commit.
 
-The group ``G0`` of a commit follows from the core clock ``t`` of frame
-``F`` in which ``host_regs`` takes the ``CHAN_COMMIT`` write. For a
-channel of engine ``c mod 4`` with no commit or reload of that engine
-ahead of it, ``G0 = F`` for ``t`` up to the first clock below and
-``G0 = F + 1`` from the second. Each commit or reload of the same engine
-ahead of it moves ``G0`` one group later, because an engine applies one
-entry per frame, and the channels of one mask are queued from the lowest
-number. The clocks were measured in steps of four in the full-length
-``retune_offsets`` case (``tests/commit_groups.py``), so the group of a
-write between the two clocks of a row is not stated.
-
-========  ==========  ==============
-Engine    ``G0 = F``  ``G0 = F + 1``
-========  ==========  ==============
-0         t <= 63     t >= 67
-1         t <= 44     t >= 48
-2         t <= 49     t >= 53
-3         t <= 54     t >= 58
-========  ==========  ==============
+Let ``e`` be the core clock of frame ``F`` that first samples the last
+rising SCK edge of the ``CHAN_COMMIT`` write (section 4.2 of the
+Interface document). A commit of the single channel ``c``, with no
+commit or reload of its engine queued, pending or being applied, takes
+effect at ``G0 = F`` for ``e <= 58 - c`` and at ``G0 = F + 1`` for
+``e >= 59 - c``. In every other case ``G0`` lies from ``F`` to
+``F + 1 + 2n``, where ``n`` is the number of commits and reloads of the
+same engine that apply in groups ``F`` to ``G0 - 1``. An engine takes
+its pending channels lowest number first.
 
 A tuner uses a tuning word of zero until its first apply. While a port
 is down its three tuners are held with zero state and put zero samples

@@ -231,13 +231,16 @@ Every miss, open finding and part not yet run, with its reason.
     lock, which the netlist build cannot do, so no core-reset case runs
     on the netlist. The report cases read internal signals and run on
     the RTL only.
-13. The checker's pending rule for a commit (before clock 128G pending,
-    from 128(G + 3) free) stands in for a bound the interface does not
-    give, one 10-frame allowance remains for a reload still owed when the
-    next engine reset arrives, count steps inside a training stretch are
-    placed by the words that follow, and the latency search can match
-    saturated channel words at a wrong latency, so the full-scale report
-    case holds gain code 0.
+13. The checker decides a refused commit by its own pending rule: a
+    lookup before clock 128G finds the channel pending and one from
+    clock 128(G + 3) free, G being the apply group of the entry ahead,
+    and a lookup between the two decides nothing. Datapath section 7
+    bounds G, but no document gives the clock in that span at which the
+    engine's acknowledge ends the pending state. One 10-frame allowance
+    remains for a reload still owed when the next engine reset arrives,
+    count steps inside a training stretch are placed by the words that
+    follow, and the latency search can match saturated channel words at
+    a wrong latency, so the full-scale report case holds gain code 0.
 14. A capture is reported done only once its FIFO has drained, within
     2,200 core clocks of its end when no read-back is made before done.
     Each read-back made earlier lengthens the drain by an amount not
@@ -298,8 +301,7 @@ Every miss, open finding and part not yet run, with its reason.
     bitstream only after status 0, so a seed of those runs with a
     bitstream had none. Runs 014 and 015 count hold with the mended
     summary.
-22. The commit groups of datapath section 7 were measured in steps of
-    four core clocks in one full-length case (`retune_offsets` of
-    `make tb-full` at 183a76a, read by `tests/commit_groups.py`), so the
-    group of a commit taken in the three clocks between two rows is not
-    stated, and no case checks the table.
+22. No case checks the commit groups of datapath section 7, neither the
+    switch clock of a single-channel commit nor the bound for the other
+    cases. The link checker places each apply by the count in the frame
+    headers and does not compare its group with the clock of the write.
