@@ -329,9 +329,10 @@ Case                     Drives                                                 
 ``retune_offsets``       one retune per commit, the commit's last nibble swept over the       every word of every channel, retuned and not             R4
                          frame in 32 ns steps (8 ns in the full run)
 ``reset_domains``        engine, link, port A, port B and capture reset alone in traffic, a   status byte, unaffected channels, commit after reset     R3
-                         read 0, 2 and 4 core clocks after the 64-clock reset (-2 to 7 in     applied once or refused
-                         the full run), at each offset from 0 a second engine reset and a
-                         commit after it
+                         read 0, 2 and 4 core clocks after the 64-clock reset (-2 to 7 in     applied once or refused, ``CAP_CTRL`` at its reset
+                         the full run), at each offset from 0 a second engine reset and a     value after each capture reset
+                         commit after it, ``CAP_CTRL`` written with tuners 3 and 5 before
+                         each capture reset
 ``port_restart``         port A reset at DCO phases 0 to 7 ns in 1 ns steps, two restarts at  pin-to-time-base constant per start, identical at equal  R1, S1
                          0 and 4 ns, then 0.2 ns steps from 3.0 to 4.0 ns (0.5 ns steps       phase, unchanged over 0.2 ns steps, port B words
                          restarted twice and 0.2 ns steps from 3.0 to 6.4 ns in the full
@@ -342,10 +343,10 @@ Case                     Drives                                                 
 ``qspi_phase``           reads and writes at 15.625 MHz with the SCK phase swept over 8 ns    read data, setup window, status byte bits 0 and 1,       R8
                          in 0.5 ns steps, an unmapped read, a cut write, a 3 us stall and a   stalled and slow transactions
                          100 ns SCK
-``capture``              capture of tuners 1 and 4, a read-back attempted while running,      every word written read back and equal to the model's
-                         stop after 10 frames (40 in the full run), read-back after           capture words, write rate, SDRAM timing, error status
-                         ``CAP_STATUS[5]`` of 128 words through ``CAP_READ_DATA`` and 1,024   while running
-                         through the aliases (512 and 2,560)
+``capture``              capture of tuners 1 and 4, a read-back attempted while running,      ``CAP_CTRL`` at its reset value before the first write,
+                         stop after 10 frames (40 in the full run), read-back after           every word written read back and equal to the model's
+                         ``CAP_STATUS[5]`` of 128 words through ``CAP_READ_DATA`` and 1,024   capture words, write rate, SDRAM timing, error status
+                         through the aliases (512 and 2,560)                                  while running
 ``capture_stop``         a trigger and a stop in one frame, two captures of tuners 1 and 4    the cancelled trigger leaves the capture armed,
                          and of 2 and 5 stopped one tuner output apart after 3 frames (12 in  ``CAP_STATUS`` after each stop, every word read back
                          the full run), a capture whose controller is kept from writing for   equal to the model, after the overflow with the outputs

@@ -63,6 +63,7 @@ CAP_WORDS = 0x0904
 CAP_READ_ADDR = 0x0905
 CAP_READ_DATA = 0x0906
 CAP_READ_ALIAS = 0x0980
+CAP_CTRL_RESET = 0x00000010
 
 PORT_CTRL = 0x00
 PORT_STATUS = 0x01
@@ -332,6 +333,8 @@ def case_retune_offsets(full):
 # offsets around the first core clock after the 64-clock reset. The
 # commit after a second engine reset cannot follow the reset write by
 # less than WRITE_AFTER_WRITE_PS, so it takes only the offsets from 0.
+# CAP_CTRL is written with other tuners before each capture reset and
+# must read its reset value after it.
 def case_reset_domains(full):
     stimulus = Stimulus()
     preamble(stimulus)
@@ -341,6 +344,9 @@ def case_reset_domains(full):
     for domain, bit in RESET_BITS.items():
         for offset in offsets:
             stimulus.add("mark", "reset", domain, offset)
+            if domain == "capture":
+                stimulus.write(CAP_CTRL, 3 | 5 << 4)
+                stimulus.read(CAP_CTRL, 3 | 5 << 4)
             stimulus.write(RESET, 1 << bit)
             stimulus.add("read_after", 64 * CORE_PS + offset * CORE_PS, "%04x" % RESET_PROBE[domain], "-")
             stimulus.add("status", "00", "02")
@@ -361,6 +367,8 @@ def case_reset_domains(full):
                 port = 0 if domain == "port_a" else 1
                 stimulus.add("poll", "%04x" % (PORT_BASE[port] + 1), "00000001", "00000001", 400)
             run_frames(stimulus, recover)
+            if domain == "capture":
+                stimulus.read(CAP_CTRL, CAP_CTRL_RESET)
     run_frames(stimulus, 20)
     return stimulus, {"checks": ["link", "channels"], "covers": ["R3"]}
 
@@ -897,13 +905,15 @@ def case_qspi_phase(full):
 # The capture is armed once the SDRAM is ready. The first words are
 # read through CAP_READ_DATA, which advances the address, and the rest
 # in 128-word bursts of the aliases, with the address moved by the host.
-# The capture runs about 4.5 frames longer than the wait before the
-# stop, at 64 words a frame, and the read-back covers 1.5 frames more.
+# CAP_CTRL is read at its reset value before the first write. The capture
+# runs about 4.5 frames longer than the wait before the stop, at 64 words
+# a frame, and the read-back covers 1.5 frames more.
 def case_capture(full):
     stimulus = Stimulus()
     preamble(stimulus)
     configure(stimulus, "mixed")
     stimulus.add("poll", "%04x" % CAP_STATUS, "00000020", "00000020", 400)
+    stimulus.read(CAP_CTRL, CAP_CTRL_RESET)
     stimulus.write(CAP_CTRL, 1 | 4 << 4 | 1 << 8)
     stimulus.add("poll", "%04x" % CAP_STATUS, "00000001", "00000001", 400)
     run_frames(stimulus, 2)
