@@ -94,7 +94,7 @@ constraints and place-and-route flow. Later commits add the unit case
 records and documents. Every seed
 of run 015 is clean, so release 1.2 is closed. Every top-level case,
 unit testbench and protocol model named here passes; what is not met or
-not yet run is in the known issues. CI (`make test`) passed 15 of 15 checks at 1414a34 in 738 s, with its two lanes side by side, on an otherwise idle machine.
+not yet run is in the known issues. CI (`make test`) passed 15 of 15 checks at 1e1d793 in 485 s, with its two lanes side by side, on an otherwise idle machine.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
